@@ -24,6 +24,7 @@ module apb_bridge (
     output logic [31:0] reg_wdata,
     input  logic [31:0] reg_rdata,
     input  logic        reg_error,
+    input  logic        reg_read_error,
 
     // Window sums
     input  logic        gain_acc_start,
@@ -184,11 +185,13 @@ module apb_bridge (
                 end
             end
             ST_DECODE: begin
-                if (is_reg) begin
+                if (is_reg && write) begin
                     rsp_take       = 1'b1;
-                    rsp_next       = reg_rdata;
                     rsp_error_next = reg_error;
                     state_next     = ST_FINISH;
+                end else if (is_reg) begin
+                    // the register file samples the read word in this cycle
+                    state_next = ST_WAIT;
                 end else if (write || !(is_acc || is_mem || is_phist)) begin
                     rsp_take       = 1'b1;
                     rsp_error_next = 1'b1;
@@ -225,7 +228,12 @@ module apb_bridge (
                 state_next = ST_WAIT;
             end
             ST_WAIT: begin
-                if (is_phist) begin
+                if (is_reg) begin
+                    rsp_take       = 1'b1;
+                    rsp_next       = reg_rdata;
+                    rsp_error_next = reg_read_error;
+                    state_next     = ST_FINISH;
+                end else if (is_phist) begin
                     if (phist_ack) begin
                         rsp_take   = 1'b1;
                         rsp_next   = phist_data;

@@ -14,6 +14,7 @@ module cfg_regs (
     input  logic [31:0] reg_wdata,
     output logic [31:0] reg_rdata,
     output logic        reg_error,
+    output logic        reg_read_error,
 
     // Status
     input  logic [1:0]  active_mode,
@@ -97,6 +98,8 @@ module cfg_regs (
     logic [17:0] next_im;
 
     logic        narrow_setting;
+    logic [31:0] read_word;
+    logic        read_clk;
     logic [31:0] scale;
     logic setting_clk;
     logic blank_gain_clk;
@@ -390,33 +393,55 @@ module cfg_regs (
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
+    // The read word is registered in the cycle of reg_read, so that the
+    // bridge takes it one cycle later from a register beside the multiplexer
+    // instead of through the multiplexer and across the die. The word and
+    // the error are sampled in the same cycle as before: a read of STATUS
+    // still sees the sticky bit that its own read clears.
     always_comb begin
-        reg_rdata = 32'd0;
+        read_word = 32'd0;
         if (is_corr) begin
-            reg_rdata = corr_imag ? 32'(entry_im) : 32'(entry_re);
+            read_word = corr_imag ? 32'(entry_im) : 32'(entry_re);
         end else begin
             case (reg_index)
-                IX_ID:          reg_rdata = ID_VALUE;
-                IX_MODE:        reg_rdata = 32'(mode);
-                IX_CONTROL:     reg_rdata = 32'(gain_en);
-                IX_STATUS:      reg_rdata = {restart_count, 6'd0, cap_state, 1'b0,
+                IX_ID:          read_word = ID_VALUE;
+                IX_MODE:        read_word = 32'(mode);
+                IX_CONTROL:     read_word = 32'(gain_en);
+                IX_STATUS:      read_word = {restart_count, 6'd0, cap_state, 1'b0,
                                              |acc_low, &acc_full, gain_busy,
                                              lost_since_read, marker_lost, active_mode};
-                IX_TURN_OFFSET: reg_rdata = 32'(turn_offset);
-                IX_DWELL:       reg_rdata = 32'(dwell);
-                IX_BLANK:       reg_rdata = 32'(blank);
-                IX_BLANK_GAIN:  reg_rdata = 32'(blank_gain);
-                IX_NCO_FTW:     reg_rdata = nco_ftw;
-                IX_NCO_PHASE:   reg_rdata = nco_phase;
-                IX_SCALE:       reg_rdata = scale;
-                IX_FA_SHIFT:    reg_rdata = 32'(fa_shift);
-                IX_BEAM_THRESH: reg_rdata = beam_thresh;
-                IX_CAP_POST:    reg_rdata = 32'(cap_post);
-                IX_CAP_PTR:     reg_rdata = 32'(cap_ptr);
-                IX_PHIST_PTR:   reg_rdata = 32'(phist_ptr);
+                IX_TURN_OFFSET: read_word = 32'(turn_offset);
+                IX_DWELL:       read_word = 32'(dwell);
+                IX_BLANK:       read_word = 32'(blank);
+                IX_BLANK_GAIN:  read_word = 32'(blank_gain);
+                IX_NCO_FTW:     read_word = nco_ftw;
+                IX_NCO_PHASE:   read_word = nco_phase;
+                IX_SCALE:       read_word = scale;
+                IX_FA_SHIFT:    read_word = 32'(fa_shift);
+                IX_BEAM_THRESH: read_word = beam_thresh;
+                IX_CAP_POST:    read_word = 32'(cap_post);
+                IX_CAP_PTR:     read_word = 32'(cap_ptr);
+                IX_PHIST_PTR:   read_word = 32'(phist_ptr);
                 default: begin
                 end
             endcase
+        end
+    end
+
+    clk_gate u_read_gate (
+        .clk       (clk),
+        .enable    (reg_read | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_rdata      <= 32'd0;
+            reg_read_error <= 1'b0;
+        end else begin
+            reg_rdata      <= read_word;
+            reg_read_error <= reg_error;
         end
     end
 

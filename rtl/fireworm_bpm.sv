@@ -107,6 +107,7 @@ module fireworm_bpm (
     logic [31:0] reg_wdata;
     logic [31:0] reg_rdata;
     logic        reg_error;
+    logic        reg_read_error;
     logic [1:0]  acc_sel [4];
     logic        acc_load;
     logic        cap_busy;
@@ -853,6 +854,7 @@ module fireworm_bpm (
         .reg_wdata          (reg_wdata),
         .reg_rdata          (reg_rdata),
         .reg_error          (reg_error),
+        .reg_read_error     (reg_read_error),
         .gain_acc_start     (gain_acc_start),
         .gain_acc_electrode (gain_acc_electrode),
         .gain_acc_done      (gain_acc_done),
@@ -887,6 +889,7 @@ module fireworm_bpm (
         .reg_wdata       (reg_wdata),
         .reg_rdata       (reg_rdata),
         .reg_error       (reg_error),
+        .reg_read_error  (reg_read_error),
         .active_mode     (active_mode),
         .marker_lost     (marker_lost),
         .marker_missing  (marker_missing),
