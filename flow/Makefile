@@ -61,11 +61,11 @@ floorplan_files_bpm_channel  = floorplan_size macros_channel pdn_channel
 floorplan_files_fireworm_bpm = floorplan_top macros_top pdn_top
 floorplan_files    = $(CURDIR)/pin_order.cfg \
 	$(foreach name,$(floorplan_files_$(1)) pins pin_order rows tracks scan_replace,$(SCRIPTS)/$(name).tcl)
-floorplan_settings = REMOVE_ABC_BUFFERS|TARGET_UTILIZATION|CORE_ASPECT|CHANNEL_WIDTH|SIDE_MARGIN|[A-Z_]*FLOORPLAN_TCL|PIN_ORDER_FILE|MAKE_TRACKS|TAPCELL_TCL|MACRO_|PDN_TCL|FOOTPRINT_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
+floorplan_settings = REMOVE_ABC_BUFFERS|STRIP_ROWS|TARGET_UTILIZATION|CORE_ASPECT|CHANNEL_WIDTH|SIDE_MARGIN|[A-Z_]*FLOORPLAN_TCL|PIN_ORDER_FILE|MAKE_TRACKS|TAPCELL_TCL|MACRO_|PDN_TCL|FOOTPRINT_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
 floorplan_result   = 2_1_floorplan.odb
 
 place_files     = $(foreach name,scan_stitch supplies root_gates place_repair,$(SCRIPTS)/$(name).tcl)
-place_settings  = GPL_|PLACE_DENSITY|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|POST_GLOBAL_PLACE|POST_RESIZE_TCL|POST_DETAIL_PLACE_TCL|ROOT_CLOCK_GATES|SCAN_CHAINS
+place_settings  = SLEW_MARGIN|CAP_MARGIN|GPL_|PLACE_DENSITY|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|POST_GLOBAL_PLACE|POST_RESIZE_TCL|POST_DETAIL_PLACE_TCL|ROOT_CLOCK_GATES|SCAN_CHAINS
 place_result    = 3_1_place_gp_skip_io.odb
 
 cts_files       = $(foreach name,cts_prepare cts_finish,$(SCRIPTS)/$(name).tcl)

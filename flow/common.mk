@@ -67,6 +67,12 @@ export POST_GLOBAL_PLACE_TCL          = $(HOOKS)/root_gates.tcl
 export POST_RESIZE_TCL                = $(HOOKS)/supplies.tcl
 export POST_DETAIL_PLACE_TCL          = $(HOOKS)/place_repair.tcl
 export SKIP_REPORT_METRICS            = 0
+
+# Sign-off reads the slow corner with 12 % more wire capacitance than the
+# flow's extraction, and the routed partition missed a capacitance limit
+# by 5 % and an SRAM output's by 8 %, so repair keeps 15 % in hand.
+export CAP_MARGIN                     = 15
+export SLEW_MARGIN                    = 15
 export ROOT_CLOCK_PORT                = adc_clk
 
 # ---------------------------------------------------------------- clock tree

@@ -3,9 +3,9 @@
 # ==============================================================================
 
 # Runs inside ORFS (make run) on the database CHECK_STAGE of one level. It
-# checks utilization, keep-outs, pin sides and order, macro orientation,
-# clock-gate test enables, scan chains and routing layers, and exits 1 on
-# any miss.
+# checks utilization, die aspect, channels, keep-outs, pin sides and order,
+# macro orientation, clock-gate test enables, scan chains and routing
+# layers, and exits 1 on any miss.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -141,6 +141,33 @@ if {![string match 3_3* $::env(CHECK_STAGE)]} {
 }
 if {$intruders > 5} {
   fail "$intruders cells in keep-outs in all"
+}
+
+# ---------------------------------------------------------------- die aspect and channels
+# The top is a rectangle of about 1.7 to 1, long side south, and the plain
+# channels between partitions are at most 40 um wide.
+if {$level eq "fireworm_bpm"} {
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  puts [format "die: %.2f x %.2f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
+  if {$aspect < 1.6 || $aspect > 1.8} {
+    fail [format "die aspect %.2f is outside 1.6 to 1.8" $aspect]
+  }
+  set boxes {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box xMax]]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    set gap [um [expr {[lindex $boxes $index 0] - [lindex $boxes [expr {$index - 1}] 1]}]]
+    puts [format "channel %d: %.2f um" $index $gap]
+    if {$gap > 40.0 || $gap < 0.0} {
+      fail [format "channel %d is %.2f um wide (0 to 40 um)" $index $gap]
+    }
+  }
+  if {[llength $boxes] != 4} {
+    fail "[llength $boxes] partitions placed, not 4"
+  }
 }
 
 # ---------------------------------------------------------------- pins

@@ -31,6 +31,10 @@ export MACRO_PLACEMENT_TCL = $(HOOKS)/macros_top.tcl
 export PDN_TCL             = $(HOOKS)/pdn_top.tcl
 export CHANNEL_WIDTH       = 40.0
 export SIDE_MARGIN         = 40.0
+# Rows above each top SRAM. 300 um gives a strip of about 510 um and about
+# 1,600 horizontal tracks across its middle, for the about 1,270 nets that
+# cross it (runs/r05_routing.rst).
+export STRIP_ROWS          = 300.0
 
 # ---------------------------------------------------------------- placement
 # Buffering, repair, the tree and its hold buffers add about a third to

@@ -79,13 +79,16 @@ set placeable   [expr {($cell_area + $scan_extra + $later_area + $sram_area) / $
 set height      [expr {($placeable + $partitions * $partition_width * $partition_height) / $width}]
 set strip       [expr {$height - $partition_height - $margin}]
 
-# An SRAM, its halos and 200 um of rows above it. The SRAM spans nearly a
-# whole partition, so that band holds the registers at every pin of the
-# partition above and the setting registers, which the placer gathers
-# there. Buffering, repair and the tree add about a quarter to the
-# synthesized area here, and with bands of 120 and 150 um the band above
-# the west SRAM was over 100 % full after the tree (DPL-0036).
-set least_strip [expr {$sram_height + 7.56 + 200.0 + 7.56}]
+# An SRAM, its halos and STRIP_ROWS um of rows above it. The SRAM spans
+# nearly a whole partition, so that band holds the registers at every pin
+# of the partition above. Buffering, repair and the tree add about a
+# quarter to the synthesized area there, and with bands of 120 and 150 um
+# the band above the west SRAM was over 100 % full after the tree
+# (DPL-0036). The strip's height also sets its horizontal tracks: with 200
+# um of rows (a strip of 408 um) about 1,250 tracks were left after the
+# layer adjustments, and about 1,269 nets crossed the strip's middle, so
+# global routing did not converge. STRIP_ROWS is set in config.mk.
+set least_strip [expr {$sram_height + 7.56 + $::env(STRIP_ROWS) + 7.56}]
 set strip  [expr {ceil(max($strip, $least_strip) / $row_height) * $row_height}]
 set height [expr {$strip + $partition_height + $margin}]
 set height [expr {ceil($height / $row_height) * $row_height}]
