@@ -95,3 +95,26 @@ anything. All three of its cases held for the plan.
         low, so the mean sum depends on the dwell               by 98 / (98 - ``BLANK``) in the correction's         of 4 and 256 turns within 0.2%
         length.                                                 shared multiplier.
    ===  ============================================  ========  ===================================================  ===========================================
+
+4. Findings of the verification runs
+====================================
+
+The following cases came from bench runs and probes against the RTL.
+Neither is fixed, and both stand open.
+
+.. table:: Findings of the verification runs
+
+   ===  ============================================  ========  ===================================================  ===========================================
+   no.  failing case                                  severity  fix                                                  covered by
+   ===  ============================================  ========  ===================================================  ===========================================
+   21   Two markers closer together than              moderate  Open. The RTL restarts its phase count at the        ``test=marker_close``, failing, listed in
+        ``TURN_OFFSET``: the sample turn before the             second marker, so it closes the earlier sample       ``tb/pending``
+        on-time marker is closed by the second                  turn five phases late. The turn should close at
+        marker's count and taken as 103 samples long,           ``TURN_OFFSET`` after the on-time marker.
+        so a good turn is dropped.
+   22   Three early markers within about 50 cycles    moderate  Open. The gate tail after a switch to idle is        a probe run, not in the bench (latency
+        of a switch to idle: the last good turns'               counted in turn starts, so fast early markers end    1,457 cycles against at most 294)
+        words stay in the partitions until full                 it before the words have left.
+        load returns, against section 5.1 of the
+        specification.
+   ===  ============================================  ========  ===================================================  ===========================================

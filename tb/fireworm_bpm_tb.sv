@@ -1204,10 +1204,15 @@ module fireworm_bpm_tb;
 
     task automatic test_marker();
         logic [31:0] status;
-        watchdog_cycles = 20000;
+        watchdog_cycles = 26000;
         configure(8, 4, 8, 1);
         apb_write(ADDR_CONTROL, 32'h2);
         apb_write(ADDR_MODE, 32'd2);
+
+        // a different gain at each position
+        for (int k = 0; k < 4; k++)
+            for (int p = 0; p < 4; p++)
+                apb_write(16'(ADDR_CORR + 32 * k + 8 * p), 32'(65536 - 8192 * p));
         wait_turns(22);
         read_check(ADDR_STATUS);
 
@@ -1251,9 +1256,19 @@ module fireworm_bpm_tb;
         write_in_mid_dwell(ADDR_TURN_OFFSET, 32'd21);
         wait_turns(24);
         read_check(ADDR_STATUS);
-        write_before_boundary(ADDR_TURN_OFFSET, 32'd6);
+        write_before_boundary(ADDR_TURN_OFFSET, 32'd1);
         wait_turns(22);
         read_check(ADDR_STATUS);
+
+        // An early marker four cycles after an on-time dwell boundary makes
+        // a first turn of four samples, which ends while the word of the
+        // last good turn is still in flight. That word must keep the
+        // coefficient of its own position. The offset is set to 1 first, so
+        // that the short turn begins before the second marker.
+        while (!(model.dwell_count == 0 && next_marker - cycle == 97 && model.last_turn_start == last_marker))
+            @(negedge adc_clk);
+        next_marker = last_marker + 4;
+        wait_turns(4);
         require(model.restart_turns >= 6, "restarts seen");
         require(position_words > 30, "position words between the marker faults");
 
@@ -1262,6 +1277,17 @@ module fireworm_bpm_tb;
         beam_y          = 0.0;
         noise_amplitude = 0;
         wait_turns(20);
+
+        // Two markers closer together than TURN_OFFSET. The sample turn
+        // before the on-time marker is counted from its own marker and ends
+        // at phase TURN_OFFSET after the on-time one, so the second marker
+        // neither shortens nor lengthens it.
+        write_before_boundary(ADDR_TURN_OFFSET, 32'd8);
+        wait_turns(12);
+        while (!(model.dwell_count == 0 && next_marker - cycle == 97 && model.last_turn_start == last_marker))
+            @(negedge adc_clk);
+        next_marker = last_marker + 4;
+        wait_turns(8);
     endtask
 
     task automatic test_gain();
@@ -1275,6 +1301,7 @@ module fireworm_bpm_tb;
         int     early_phase[7];
         longint snapshot_at;
         int     changed;
+        int     dwell_cycles;
         watchdog_cycles = 262000;
         abandon_after   = '{150, 500, 1000};
         early_phase     = '{11, 68, 68, 68, 69, 69, 69};
@@ -1338,9 +1365,19 @@ module fireworm_bpm_tb;
         require(model.dwell_starts - return_dwell > 4 * WINDOW_DWELLS, "first update only after full windows");
         read_check(ADDR_STATUS);
 
+        // With full windows every dwell update reads the oldest entry from
+        // the SRAM. History reads of partition 0 are stepped one cycle at a
+        // time across that read, so that some meet it in adjacent cycles.
+        for (int step = 0; step < 9; step++) begin
+            dwell_cycles = model.dwell_length * TURN_SAMPLES;
+            while (cycle - model.last_dwell_start != (dwell_cycles - 6 + step) % dwell_cycles)
+                @(negedge adc_clk);
+            read_memory(4, model.last_history_address[0], 1);
+        end
+        require(model.all_full(), "windows full during the history sweep");
+
         // computations abandoned by GAIN_EN at several points of their
         // course, while the corrected positions are measured
-        wait_dwells(3);
         clear_stats();
         foreach (abandon_after[i]) begin
             while (!model.gain_busy)
@@ -1568,6 +1605,22 @@ module fireworm_bpm_tb;
         read_check(ADDR_STATUS);
         read_check(ADDR_CAP_PTR);
         read_memory(1, 0, 4);
+
+        // Re-arm and stop four words after the trigger, far short of the
+        // words the first capture left. Only partition 0 shows its state, so
+        // the entries just past the last word are read in every partition.
+        apb_write(ADDR_CAP_POST, 32'd4);
+        write_in_mid_dwell(ADDR_TURN_OFFSET, 32'd10);
+        apb_write(ADDR_CONTROL, 32'h2);
+        apb_write(ADDR_CONTROL, 32'h4);
+        require(model.cap_state == CAPTURE_POST, "short capture triggered");
+        wait_turns(16);
+        read_check(ADDR_STATUS);
+        read_check(ADDR_CAP_PTR);
+        require(model.cap_state == CAPTURE_DONE, "short capture done");
+        require(model.memory_known(0, model.cap_count + 1), "earlier words past the short capture");
+        for (int k = 0; k < 4; k++)
+            read_memory(k, model.cap_count, 2);
         require(apb_checked > 150, "readouts checked");
     endtask
 
