@@ -21,7 +21,7 @@ results = $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base
 LEVELS = bpm_channel fireworm_bpm
 STAGES = synth floorplan place cts grt route final
 
-.PHONY: all ci rtl-copy bpm_channel-abstract \
+.PHONY: all ci rtl-copy views-copy bpm_channel-abstract \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) gp gds check report elapsed clean,$(level)-$(stage)))
 
 all: bpm_channel-gds
@@ -36,14 +36,18 @@ $(BUILD_DIR):
 # content changes, so that ORFS redoes synthesis after an edit but not
 # after a touch or a fresh checkout.
 RTL_COPY = $(BUILD_DIR)/rtl
+SDC_COPY = $(BUILD_DIR)/sdc
 
 rtl-copy: | $(BUILD_DIR)
-	@mkdir -p $(RTL_COPY)
+	@mkdir -p $(RTL_COPY) $(SDC_COPY)
 	@for file in $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/rtl/*.svh; do \
 	  cmp -s $$file $(RTL_COPY)/$${file##*/} || cp $$file $(RTL_COPY)/; \
 	done
 	@for file in $(RTL_COPY)/*; do \
 	  [ -e $(PROJECT_DIR)/rtl/$${file##*/} ] || rm $$file; \
+	done
+	@for file in $(CURDIR)/*.sdc; do \
+	  cmp -s $$file $(SDC_COPY)/$${file##*/} || cp $$file $(SDC_COPY)/; \
 	done
 
 # ---------------------------------------------------------------- stage inputs
@@ -59,7 +63,13 @@ synth_result    = 1_1_yosys_canonicalize.rtlil
 
 floorplan_files_bpm_channel  = floorplan_size macros_channel pdn_channel
 floorplan_files_fireworm_bpm = floorplan_top macros_top pdn_top
-floorplan_files    = $(CURDIR)/pin_order.cfg \
+
+# A new partition LEF sends the top back to its floorplan, and new timing
+# views back to its clock tree, which takes the partition's insertion delay
+# from them.
+floorplan_views_fireworm_bpm = $(BUILD_DIR)/fireworm_bpm/views/bpm_channel.lef
+cts_views_fireworm_bpm       = $(foreach corner,slow fast typ,$(BUILD_DIR)/fireworm_bpm/views/bpm_channel_$(corner).lib)
+floorplan_files    = $(CURDIR)/pin_order.cfg $(floorplan_views_$(1)) \
 	$(foreach name,$(floorplan_files_$(1)) pins pin_order rows tracks scan_replace,$(SCRIPTS)/$(name).tcl)
 floorplan_settings = REMOVE_ABC_BUFFERS|STRIP_ROWS|TARGET_UTILIZATION|CORE_ASPECT|CHANNEL_WIDTH|SIDE_MARGIN|[A-Z_]*FLOORPLAN_TCL|PIN_ORDER_FILE|MAKE_TRACKS|TAPCELL_TCL|MACRO_|PDN_TCL|FOOTPRINT_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
 floorplan_result   = 2_1_floorplan.odb
@@ -68,20 +78,20 @@ place_files     = $(foreach name,scan_stitch supplies root_gates place_repair,$(
 place_settings  = SLEW_MARGIN|CAP_MARGIN|GPL_|PLACE_DENSITY|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|POST_GLOBAL_PLACE|POST_RESIZE_TCL|POST_DETAIL_PLACE_TCL|ROOT_CLOCK_GATES|SCAN_CHAINS
 place_result    = 3_1_place_gp_skip_io.odb
 
-cts_files       = $(foreach name,cts_prepare cts_finish,$(SCRIPTS)/$(name).tcl)
+cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish,$(SCRIPTS)/$(name).tcl)
 cts_settings    = CTS_|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 
 grt_files       = $(foreach name,routing_layers partition_route partition_obstructions antenna_cells,$(SCRIPTS)/$(name).tcl)
-grt_settings    = FASTROUTE_TCL|GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
+grt_settings    = METAL3_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
 grt_result      = 5_1_grt.odb
 
 route_files     =
 route_settings  = DETAILED_ROUTE|MAX_REPAIR_ANTENNAS_ITER_DRT|FILL_CELLS
 route_result    = 5_2_route.odb
 
-final_files     =
-final_settings  = [A-Z_]*FINAL_REPORT_TCL|GDS_
+final_files     = $(SCRIPTS)/eco.tcl
+final_settings  = [A-Z_]*FINAL_REPORT_TCL|ECO_|GDS_
 final_result    = 6_1_fill.odb
 
 # $(1) level, $(2) stage
@@ -189,7 +199,19 @@ blackbox: $(CHANNEL_RESULTS)/bpm_channel_typ.lib
 	cmp -s $(BLACKBOX).new $(BLACKBOX) || mv $(BLACKBOX).new $(BLACKBOX)
 	rm -f $(BLACKBOX).new
 
-$(foreach stage,$(STAGES) gp,fireworm_bpm-$(stage)): blackbox
+# The top reads copies of the partition's views, rewritten only when their
+# content changes, because ORFS follows the times of its Liberty and LEF
+# files back to synthesis.
+VIEWS_COPY = $(BUILD_DIR)/fireworm_bpm/views
+CHANNEL_VIEWS = bpm_channel.lef bpm_channel_slow.lib bpm_channel_fast.lib bpm_channel_typ.lib
+
+views-copy: $(CHANNEL_RESULTS)/bpm_channel_typ.lib
+	@mkdir -p $(VIEWS_COPY)
+	@for view in $(CHANNEL_VIEWS); do \
+	  cmp -s $(CHANNEL_RESULTS)/$$view $(VIEWS_COPY)/$$view || cp $(CHANNEL_RESULTS)/$$view $(VIEWS_COPY)/; \
+	done
+
+$(foreach stage,$(STAGES) gp,fireworm_bpm-$(stage)): blackbox views-copy
 
 # ---------------------------------------------------------------- CI: partition through global placement
 ci: bpm_channel-gp

@@ -97,8 +97,17 @@ export HOLD_SLACK_MARGIN      = 0.12
 export SETUP_SLACK_MARGIN     = 0.20
 
 # ---------------------------------------------------------------- routing
+export METAL3_ADJUSTMENT            = 0.50
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Decap cells break Metal1 spacing (M1.b) in the kit's deck.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ---------------------------------------------------------------- ECO on the routed database
+# The last electrical and timing misses are repaired on the filled
+# database before the final report, and only the touched nets are routed
+# again. The margins cover sign-off's wire capacitance at both corners.
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/eco.tcl
+export ECO_SETUP_MARGIN     = 0.05
+export ECO_HOLD_MARGIN      = 0.05

@@ -97,7 +97,21 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks apb_pclk]
 group_path -name root_gate_enable -through [get_pins {u_position_gate/u_cell/GATE u_gain_gate/u_cell/GATE u_poshist_gate/u_cell/GATE u_sample_pin_gate/u_cell/GATE}]
 
 # ---------------------------------------------------------------- scan
-set_input_delay  {*}$sample_side -max 3.40 [get_ports scan_in[*]]
-set_input_delay  {*}$sample_side -min 0.00 [get_ports scan_in[*]]
-set_output_delay {*}$sample_side -max 4.25 [get_ports scan_out[*]]
-set_output_delay {*}$sample_side -min 0.00 [get_ports scan_out[*]]
+# Chain 20 runs through the APB registers, so its ends are timed against
+# apb_pclk as in shift mode. The other chains are on adc_clk.
+set apb_scan_in  [get_ports scan_in[20]]
+set apb_scan_out [get_ports scan_out[20]]
+set adc_scan_in  {}
+set adc_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend adc_scan_in  [get_ports scan_in[$chain]]
+  lappend adc_scan_out [get_ports scan_out[$chain]]
+}
+set_input_delay  {*}$sample_side -max 3.40 $adc_scan_in
+set_input_delay  {*}$sample_side -min 0.00 $adc_scan_in
+set_output_delay {*}$sample_side -max 4.25 $adc_scan_out
+set_output_delay {*}$sample_side -min 0.00 $adc_scan_out
+set_input_delay  {*}$apb_side -max 9.00 $apb_scan_in
+set_input_delay  {*}$apb_side -min 0.00 $apb_scan_in
+set_output_delay {*}$apb_side -max 9.00 $apb_scan_out
+set_output_delay {*}$apb_side -min 0.00 $apb_scan_out

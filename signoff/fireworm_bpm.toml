@@ -42,5 +42,5 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # here on the northmost strap of each supply, as flow/scripts/supply_taps.tcl
 # prints them for the routed top.
 [power]
-sources.VDD = [["TopMetal2", 376.46, 2046.34], ["TopMetal2", 1109.23, 2046.34], ["TopMetal2", 1842.00, 2046.34], ["TopMetal2", 2574.77, 2046.34], ["TopMetal2", 3307.54, 2046.34]]
-sources.VSS = [["TopMetal2", 376.46, 2031.34], ["TopMetal2", 1109.23, 2031.34], ["TopMetal2", 1842.00, 2031.34], ["TopMetal2", 2574.77, 2031.34], ["TopMetal2", 3307.54, 2031.34]]
+sources.VDD = [["TopMetal2", 367.06, 2146.34], ["TopMetal2", 1081.01, 2146.34], ["TopMetal2", 1794.96, 2146.34], ["TopMetal2", 2508.91, 2146.34], ["TopMetal2", 3222.86, 2146.34]]
+sources.VSS = [["TopMetal2", 367.06, 2131.34], ["TopMetal2", 1081.01, 2131.34], ["TopMetal2", 1794.96, 2131.34], ["TopMetal2", 2508.91, 2131.34], ["TopMetal2", 3222.86, 2131.34]]

@@ -13,7 +13,7 @@ RTL_DIR   ?= $(abspath $(WORK_HOME)/../rtl)
 RTL_FILES := $(shell tclsh $(HOOKS)/rtl_files.tcl bpm_channel $(RTL_DIR))
 export VERILOG_FILES = $(filter %.sv,$(RTL_FILES))
 export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
-export SDC_FILE      = $(FLOW_DIR)/bpm_channel.sdc
+export SDC_FILE      = $(abspath $(WORK_HOME)/../sdc)/bpm_channel.sdc
 
 # ---------------------------------------------------------------- floorplan
 # Height over width of the partition's core

@@ -14,15 +14,16 @@ RTL_DIR   ?= $(abspath $(WORK_HOME)/../rtl)
 RTL_FILES := $(shell tclsh $(HOOKS)/rtl_files.tcl fireworm_bpm $(RTL_DIR) bpm_channel)
 export VERILOG_FILES = $(filter %.sv,$(RTL_FILES)) $(WORK_HOME)/bpm_channel_blackbox.v
 export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
-export SDC_FILE      = $(FLOW_DIR)/fireworm_bpm.sdc
+export SDC_FILE      = $(abspath $(WORK_HOME)/../sdc)/fireworm_bpm.sdc
 
 # ---------------------------------------------------------------- partition abstract
 # One Liberty view a corner, each written in a session of its own
 CHANNEL_DIR      = $(abspath $(WORK_HOME)/../bpm_channel/results/ihp-sg13g2/bpm_channel/base)
-BLOCK_SLOW_LIBS  = $(CHANNEL_DIR)/bpm_channel_slow.lib
-BLOCK_FAST_LIBS  = $(CHANNEL_DIR)/bpm_channel_fast.lib
-BLOCK_TYP_LIBS   = $(CHANNEL_DIR)/bpm_channel_typ.lib
-export ADDITIONAL_LEFS += $(CHANNEL_DIR)/bpm_channel.lef
+CHANNEL_VIEWS    = $(abspath $(WORK_HOME)/views)
+BLOCK_SLOW_LIBS  = $(CHANNEL_VIEWS)/bpm_channel_slow.lib
+BLOCK_FAST_LIBS  = $(CHANNEL_VIEWS)/bpm_channel_fast.lib
+BLOCK_TYP_LIBS   = $(CHANNEL_VIEWS)/bpm_channel_typ.lib
+export ADDITIONAL_LEFS += $(CHANNEL_VIEWS)/bpm_channel.lef
 export ADDITIONAL_GDS  += $(CHANNEL_DIR)/6_final.gds
 
 # ---------------------------------------------------------------- floorplan
@@ -53,6 +54,12 @@ export ROOT_CLOCK_GATES = u_position_gate/u_cell u_gain_gate/u_cell u_poshist_ga
 export TNS_END_PERCENT = 5
 
 # ---------------------------------------------------------------- routing
+# About 1,300 tracks of global-route overflow stayed at the inner edges of
+# the top SRAMs, where the logic above each SRAM meets the strip's middle,
+# with half of Metal3 held back for pin access. The top's cells are sparse,
+# so it holds back less.
+export METAL3_ADJUSTMENT = 0.30
+
 # The routed partition's obstructions, and antenna diodes at the partition
 # edges, which the abstract hides
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/partition_route.tcl

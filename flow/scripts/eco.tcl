@@ -1,0 +1,161 @@
+# ==============================================================================
+# eco.tcl                last repairs on the routed and filled database
+# ==============================================================================
+
+# Runs as PRE_FINAL_REPORT_TCL, so the final database, netlist, parasitics
+# and GDS carry its changes. Only nets whose pins changed or moved lose
+# their wires and are routed again.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# ---------------------------------------------------------------- parasitics of the routed wires
+# Sign-off reads the slow corner with 12 % more wire capacitance and the
+# fast corner with 12 % less than this extraction. On the extraction alone
+# a partition path read +0.04 ns where sign-off read -0.48 ns, because weak
+# gates drive long wires there. Each corner therefore gets its own scaled
+# copy of the extraction.
+proc read_corner_parasitics {} {
+  set base [file join $::env(RESULTS_DIR) eco]
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $base.$corner.spef
+  }
+  read_spef -corner slow $base.slow.spef
+  read_spef -corner fast $base.fast.spef
+  file delete $base.slow.spef $base.fast.spef
+}
+
+define_process_corner -ext_model_index 0 X
+read_corner_parasitics
+
+puts "eco: before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+array set before {}
+foreach net [signal_nets $block] {
+  set before([$net getName]) [net_signature $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ---------------------------------------------------------------- clock buffers over the fanout limit
+# Liberty's fanout limit of 8 binds clock nets too, and the tree builder
+# left a few of its buffers with more loads. Such a buffer is cloned on its
+# own input net, and the clone takes the eastern half of the loads.
+set split 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set input  [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set half  [expr {[llength $loads] / 2}]
+  set name  "[$inst getName]_split"
+  set clone [odb::dbInst_create $block $master $name]
+  set net   [odb::dbNet_create $block "[$output getName]_split"]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect $input
+  [$clone findITerm X] connect $net
+  set x_sum 0
+  set y_sum 0
+  foreach load [lrange $loads $half end] {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [expr {[llength $loads] - $half}]
+  $clone setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  $clone setPlacementStatus PLACED
+  incr split
+  puts "eco: $name takes $count of [llength $loads] loads of [$output getName]"
+}
+
+# ---------------------------------------------------------------- electrical limits and slack
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- routing of the touched nets
+set touched 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[info exists before($name)] && $before($name) eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $split clock buffers split, $touched nets to route again"
+
+global_route -end_incremental
+repair_antennas -iterations 3 -ratio_margin 10
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+set markers [drt::detailed_route_num_drvs]
+if {$markers > 0} {
+  error "eco: $markers routing violations remain"
+}
+
+# ---------------------------------------------------------------- result
+read_corner_parasitics
+puts "eco: after"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
