@@ -600,3 +600,12 @@ come nearest 18,000 cells per partition. Every tap count from 8 to 24
 gave more than 18,000 cells (21,374 at 8 taps and 23,241 at 24, without
 buffers and tie cells), so ``FIR_TAPS`` is 8. The counts are kept in the
 run records.
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit ``328b9be``, after the first routed runs of
+both levels. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, and its commit message names that
+reason. The open findings 21 and 22 of *fireworm-bpm design review* are
+such reasons.

@@ -31,6 +31,24 @@ proc um {value} {
   expr {double($value) / $dbu}
 }
 
+# Nets reached from a net through buffers and delay cells, which port
+# buffering, repair and hold repair add on long nets and chain hops.
+proc buffered {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # ---------------------------------------------------------------- instances by kind
 set srams {}
 set partitions {}
@@ -43,7 +61,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   } elseif {[$master isBlock]} {
     lappend partitions $inst
-  } else {
+  } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -209,7 +227,7 @@ foreach name $order {
 }
 
 # ---------------------------------------------------------------- clock gates
-set test_net [[$block findBTerm test_mode] getNet]
+set test_nets [buffered [[$block findBTerm test_mode] getNet]]
 set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -217,7 +235,7 @@ foreach inst [$block getInsts] {
     fail "clock gate [$inst getName] has no test enable"
   } elseif {$master eq "sg13g2_slgcp_1"} {
     incr gates
-    if {[[$inst findITerm SCE] getNet] ne $test_net} {
+    if {[[$inst findITerm SCE] getNet] ni $test_nets} {
       fail "clock gate [$inst getName] has its test enable off test_mode"
     }
   }
@@ -231,31 +249,16 @@ if {$level eq "fireworm_bpm"} {
 } else {
   set chains {0 1 2 3}
 }
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enables [buffered [[$block findBTerm scan_en] getNet]]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     incr scan_flops
-    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SCE] getNet] ni $scan_enables} {
       fail "scan flop [$inst getName] has its scan enable off scan_en"
     }
   }
 }
-# Nets reached from a net through buffers, which port buffering and
-# repair add on the chain's ends and long hops.
-proc buffered {net} {
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        lappend nets [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
 set stitched 0
 foreach bit $chains {
   set net [[$block findBTerm "scan_in\[$bit\]"] getNet]

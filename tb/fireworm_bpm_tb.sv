@@ -823,8 +823,8 @@ module fireworm_bpm_tb;
         adc_in_reset           = 1'b1;
         adc_reset_assert_time  = 0.0;
         adc_reset_release_time = 0.0;
-        adc_rst_n       = 1'b0;
-        apb_presetn     = 1'b0;
+        adc_rst_n       = 1'b1;
+        apb_presetn     = 1'b1;
         rev_marker      = 1'b0;
         adc_ch0_data    = '0;
         adc_ch1_data    = '0;
@@ -842,6 +842,12 @@ module fireworm_bpm_tb;
         markers_to_drop = 0;
         next_marker     = 30;
         last_marker     = 30 - TURN_SAMPLES;
+
+        // Both resets fall just after time zero, so that every flop sees the
+        // asynchronous assertion whatever value it starts with.
+        #1;
+        adc_rst_n   = 1'b0;
+        apb_presetn = 1'b0;
 
         // test_mode only while both resets are low, where its bypass changes nothing
         test_mode = 1'b1;
@@ -1277,12 +1283,16 @@ module fireworm_bpm_tb;
         beam_y          = 0.0;
         noise_amplitude = 0;
         wait_turns(20);
+    endtask
 
-        // Two markers closer together than TURN_OFFSET. The sample turn
-        // before the on-time marker is counted from its own marker and ends
-        // at phase TURN_OFFSET after the on-time one, so the second marker
-        // neither shortens nor lengthens it.
-        write_before_boundary(ADDR_TURN_OFFSET, 32'd8);
+    // Two markers closer together than TURN_OFFSET. The sample turn before
+    // the on-time marker is counted from its own marker and ends at phase
+    // TURN_OFFSET after the on-time one, so the second marker neither
+    // shortens nor lengthens it.
+    task automatic test_marker_close();
+        watchdog_cycles = 12000;
+        configure(8, 4, 8, 1);
+        apb_write(ADDR_MODE, 32'd2);
         wait_turns(12);
         while (!(model.dwell_count == 0 && next_marker - cycle == 97 && model.last_turn_start == last_marker))
             @(negedge adc_clk);
@@ -1739,6 +1749,7 @@ module fireworm_bpm_tb;
             "apb_reset":   test_apb_reset();
             "modes":       test_modes();
             "marker":      test_marker();
+            "marker_close": test_marker_close();
             "gain":        test_gain();
             "blank_dwell": test_blank_dwell();
             "readout":     test_readout();

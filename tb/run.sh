@@ -31,6 +31,7 @@ runs=(
     "+test=readout"
     "+test=random +seed=1"
     "+test=random +seed=2"
+    "+test=marker_close"
 )
 if [ $# -gt 0 ]; then
     runs=("$*")

@@ -54,11 +54,16 @@ export ROOT_CLOCK_GATES = u_position_gate/u_cell u_gain_gate/u_cell u_poshist_ga
 export TNS_END_PERCENT = 5
 
 # ---------------------------------------------------------------- routing
-# About 1,300 tracks of global-route overflow stayed at the inner edges of
-# the top SRAMs, where the logic above each SRAM meets the strip's middle,
-# with half of Metal3 held back for pin access. The top's cells are sparse,
-# so it holds back less.
-export METAL3_ADJUSTMENT = 0.30
+# The strip's global route keeps about 1,300 to 1,700 tracks of overflow at
+# the inner edges of the top SRAMs (runs/r06_top_route.rst), so it is
+# routed with that overflow and a bounded detailed route, to see every
+# class of sign-off violation once.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
+
+# The ECO stage routes every net again and stops on any marker left, so the
+# top, which keeps markers from its overflow, goes without it for now.
+export PRE_FINAL_REPORT_TCL =
 
 # The routed partition's obstructions, and antenna diodes at the partition
 # edges, which the abstract hides
