@@ -111,3 +111,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/eco.tcl
 export ECO_SETUP_MARGIN     = 0.05
 export ECO_HOLD_MARGIN      = 0.05
+# ORFS clears FILL_CELLS before the final report
+export ECO_FILL_CELLS       = $(FILL_CELLS)

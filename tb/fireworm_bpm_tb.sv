@@ -10,7 +10,9 @@ module fireworm_bpm_tb;
     // Ports
     // ========================================================================
 
-    logic        adc_clk;
+    // Both clocks start low, so that no falling edge comes at time zero
+    // whatever value a simulator gives variables first.
+    logic        adc_clk = 1'b0;
     logic        adc_rst_n;
     logic [15:0] adc_ch0_data;
     logic [15:0] adc_ch1_data;
@@ -24,7 +26,7 @@ module fireworm_bpm_tb;
     logic        fa_valid;
     logic [1:0]  fa_tag;
     logic [31:0] fa_data;
-    logic        apb_pclk;
+    logic        apb_pclk = 1'b0;
     logic        apb_presetn;
     logic [15:0] apb_paddr;
     logic        apb_psel;
