@@ -82,7 +82,8 @@ cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish,$(SCRI
 cts_settings    = CTS_|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 
-grt_files       = $(foreach name,routing_layers partition_route partition_obstructions antenna_cells,$(SCRIPTS)/$(name).tcl)
+grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules
+grt_files       = $(foreach name,routing_layers $(grt_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 grt_settings    = METAL3_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
 grt_result      = 5_1_grt.odb
 
@@ -90,8 +91,8 @@ route_files     =
 route_settings  = DETAILED_ROUTE|MAX_REPAIR_ANTENNAS_ITER_DRT|FILL_CELLS
 route_result    = 5_2_route.odb
 
-final_files     = $(SCRIPTS)/eco.tcl
-final_settings  = [A-Z_]*FINAL_REPORT_TCL|ECO_|GDS_
+final_files     =
+final_settings  = [A-Z_]*FINAL_REPORT_TCL|GDS_
 final_result    = 6_1_fill.odb
 
 # $(1) level, $(2) stage

@@ -105,10 +105,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ---------------------------------------------------------------- ECO on the routed database
-# The last electrical and timing misses are repaired on the filled
-# database before the final report, and only the touched nets are routed
-# again. The margins cover sign-off's wire capacitance at both corners.
-export PRE_FINAL_REPORT_TCL = $(HOOKS)/eco.tcl
+# Settings of flow/scripts/eco.tcl, which is not in the flow yet: its run on
+# the partition routed every net again and lost 1 ns of setup slack
+# (runs/r06_partition_route.rst).
 export ECO_SETUP_MARGIN     = 0.05
 export ECO_HOLD_MARGIN      = 0.05
 # ORFS clears FILL_CELLS before the final report

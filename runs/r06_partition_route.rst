@@ -72,3 +72,35 @@ The gate-level runs failed in their first cycle when every flop started
 at one: the bench drove both resets low from time zero, so the
 asynchronous resets saw no falling edge. The bench now drives them high
 at time zero and low 1 ns later.
+
+3. ECO on the routed partition
+==============================
+
+``flow/scripts/eco.tcl`` was run on a copy of the routed partition as a
+hook ahead of the final report. Its extraction, scaled as sign-off scales
+each corner, read the design as sign-off had read it:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max -0.482
+   worst slack min -0.002
+
+It split the clock buffer with 16 loads, inserted 7 buffers for slew and
+capacitance, and resized 9 cells, after which the worst setup slack read
++0.083 ns. Routing only the 267 changed nets then stopped in detailed
+routing: wires of unchanged nets at off-grid pins read as non-orthogonal
+(DRT-1010), and a moved flop's scan pin found no access point (DRT-1231).
+Routing every signal net again from a new global route reached 0 markers
+in 30 minutes, but read afterwards:
+
+.. code-block:: text
+
+   eco: after
+   worst slack max -1.500
+   worst slack min 0.033
+
+The clock nets were among the nets routed again, without the tree's
+routing, so the result was not kept and the partition stays as routed by
+the flow. The ECO stage is not part of the flow until it keeps the clock
+wires and routes only the changed nets.

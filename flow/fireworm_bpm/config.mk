@@ -61,9 +61,6 @@ export TNS_END_PERCENT = 5
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
 
-# The ECO stage routes every net again and stops on any marker left, so the
-# top, which keeps markers from its overflow, goes without it for now.
-export PRE_FINAL_REPORT_TCL =
 
 # The routed partition's obstructions, and antenna diodes at the partition
 # edges, which the abstract hides

@@ -3,8 +3,7 @@
 # ==============================================================================
 
 # Runs as PRE_FINAL_REPORT_TCL, so the final database, netlist, parasitics
-# and GDS carry its changes. Only nets whose pins changed or moved lose
-# their wires and are routed again.
+# and GDS carry its changes.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -65,7 +64,7 @@ foreach net [signal_nets $block] {
 }
 
 remove_fillers
-global_route -start_incremental
+source $::env(FASTROUTE_TCL)
 
 # ---------------------------------------------------------------- clock buffers over the fanout limit
 # Liberty's fanout limit of 8 binds clock nets too, and the tree builder
@@ -124,28 +123,34 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 detailed_placement
 check_placement -verbose
 
-# ---------------------------------------------------------------- routing of the touched nets
+# ---------------------------------------------------------------- routing
+# Routing only the touched nets stopped in detailed routing: existing
+# wires at off-grid pins read as non-orthogonal (DRT-1010), and a moved
+# flop's pin found no access point among them (DRT-1231). Every signal
+# net is therefore routed again from a new global route.
 set touched 0
 foreach net [signal_nets $block] {
   set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [net_signature $net]} {
-    continue
+  if {![info exists before($name)] || $before($name) ne [net_signature $net]} {
+    incr touched
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr touched
 }
-puts "eco: $split clock buffers split, $touched nets to route again"
+puts "eco: $split clock buffers split, $touched nets changed"
 
-global_route -end_incremental
+global_route
 repair_antennas -iterations 3 -ratio_margin 10
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] \
+detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] \
   -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
+if {[check_antennas] > 0} {
+  repair_antennas -iterations 3 -ratio_margin 10
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] \
+    -droute_end_iter 64 -verbose 1
+}
+filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
 set markers [drt::detailed_route_num_drvs]

@@ -4,3 +4,4 @@
 
 source [file join [file dirname [info script]] partition_obstructions.tcl]
 source [file join [file dirname [info script]] antenna_cells.tcl]
+source [file join [file dirname [info script]] clock_rules.tcl]
