@@ -61,6 +61,10 @@ export TNS_END_PERCENT = 5
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
 
+# With the overflow kept, the incremental global route after repair had
+# not ended after 15 minutes, so this pass repairs nothing at global route.
+export SKIP_INCREMENTAL_REPAIR      = 1
+
 
 # The routed partition's obstructions, and antenna diodes at the partition
 # edges, which the abstract hides

@@ -21,47 +21,59 @@ by their plusargs.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| sample clock at slow corner, placed | WNS no worse than -0.43 ns | partition -0.085 ns, top -0.193 ns (ideal clocks, placement parasitics) | R03 |
-| setup and hold after routing, both corners | no negative slack | partition -0.099 ns setup, -0.029 ns hold (early RTL); top not routed | R05 |
+| sample clock at slow corner, placed | WNS no worse than -0.43 ns | partition -0.085 ns (R03), top -0.05 ns (flow's view, R07) | R03, R07 |
+| setup and hold after routing, both corners | no negative slack | partition -0.482 ns setup, +0.002 ns hold (sign-off, **open**); top routed with overflow (**open**) | R06, R07 |
+| DRC, LVS, antennas | clean | partition clean (sign-off drc, lvs, antenna); top not yet signed off | R06 |
+| static IR drop at 1.25 x full load | 2 % per rail (top 1.0, partition 0.6) | partition 0.061 % (sign-off ir); top not yet run | R06 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
-| last sample to position word | at most 294 cycles | 183 | every bench run |
-| idle power | at most 15 % of full load (cells) | 9.1 % (estimate) | R04 |
-| orbit-only power | at most 75 % of full load | 90.2 % (estimate), **open** | R04 |
+| last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
+| idle power | at most 15 % of full load (cells) | 9.1 % (estimate, synthesized netlists) | R04 |
+| orbit-only power | at most 75 % of full load | 90.2 % (estimate, synthesized netlists), **open** | R04 |
 | flops behind clock gates | at least 92 % | 97.7 % | R04 |
-| utilization per level | 52 % | partition 52.6 %, top 47.1 % (**open**) | R03 |
-| die | about 1.7:1, long side south | 3,589.9 x 2,086.6 um, 1.72:1 | R03 |
-| channels between partitions | at most 40 um | 40 um | R03 |
-| partition size | about 18,000 cells | 20,810 after synthesis, without buffers (FIR_TAPS 8) | R01, R03 |
+| utilization per level | 52 % | partition 52.6 % placed, 57.6 % routed (**open**); top 38.6 % of synthesized cells (**open**) | R03, R06, R07 |
+| die | about 1.7:1, long side south | 3,589.9 x 2,184.8 um, 1.64:1 | R07 |
+| channels between partitions | at most 40 um | 40 um | R07 |
+| partition size | about 18,000 cells | 20,810 after synthesis, without buffers (FIR_TAPS 8) | R01, R06 |
 | top size | about 15,000 cells | 22,419 after synthesis, without buffers | R03 |
-| static IR drop at 1.25 x full load | 2 % per rail (top 1.0, partition 0.6) | not run yet | |
-| skew across the hierarchy | at most 0.8 ns | 2.39 ns (estimate, top at its clock tree), **open** | `scripts/flat_timing.sh` |
-| scan chains | 4 per partition, one domain a chain at the top | 4 + 21 chains shift their length exactly | `make dft` on placed databases |
-| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 pass; 99.9 % lines, 99.6 % branches; 27 of 30 and 16 of 20 | `signoff --only bench,coverage,mutants` |
+| skew across the hierarchy | at most 0.8 ns | 2.39 ns (estimate, top at its clock tree), **open** | R05, `scripts/flat_timing.sh` |
+| scan chains | 4 per partition, one domain a chain at the top | routed partition: 4 chains of 778 flops shift exactly | R06, `scripts/dft/scan_shift.sh` |
+| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass; 99.9 % lines, 99.6 % branches; top 28 of 30 and 16 of 20 | `signoff --only bench,coverage,mutants` |
+| gate-level runs | all runs pass from random and one-filled flops | partition netlist in the top: 24 of 24 | R06 |
 
 ## State
 
 The RTL of both levels, the reference model and the testbench are
-complete at full size, and both levels are placed at the required clock
-(R03). The partition has been routed to GDS once, on an early RTL (R05);
-the top has a clock tree but its global route did not converge. The
-design is not signed off, and `signoff run` has not been run whole on
-either level. The misses found so far stand in `signoff/pending` with
-their figures:
+complete at full size. The RTL is frozen at commit `328b9be`
+(specification, section 11). The partition is routed to GDS on the
+current RTL and `signoff run` has run whole on it in both modes (R06):
+drc, lvs, antenna, ir, grid, equiv, gatesim, crossings and every other
+group pass, and slack and electrical stand open. The top is routed in a
+first, dirty pass with global-route overflow (R07). The misses stand in
+`signoff/pending` with their figures:
 
-- Orbit-only power is 90.2 % of full load against 75 %. The sample-rate
-  front end, which must run in orbit-only, draws 60 % of full-load power,
-  and what orbit-only stops draws 10 %. The reductions made and the ones
-  left are listed in R04.
-- The top's utilization is 47.1 % against 52 %, because the strip under
-  the partitions keeps at least 200 um of rows above its SRAMs.
-- The top's strip has too few horizontal tracks for the nets that cross
-  it, so its global route overflows (R05).
-- Flat timing with the top at its clock tree gives 2.39 ns of skew across
-  the hierarchy against 0.8 ns, and negative setup and hold (estimates).
-- The routed partition missed sign-off slack by 0.10 ns of setup and
-  0.03 ns of hold, and electrical checks on the unbuffered scan enable
-  (fixed in the flow since, not yet rerun).
+- The partition misses setup by 0.482 ns on 13 endpoints in its history
+  band, where small gates drive wires across the capture SRAM. The flow's
+  own extraction read +0.039 ns. An ECO that read and repaired the path
+  as sign-off does was not kept, because routing every net again lost
+  1 ns (R06).
+- Two SRAM outputs and one buffer of the partition are over their
+  capacitance limits, and one clock buffer drives 16 loads against 8.
+- The top's strip keeps about 1,100 to 1,700 tracks of global-route
+  overflow at the inner edges of its two SRAMs, where about 1,100 nets
+  cross it (R07).
+- Orbit-only power is 90.2 % of full load against 75 % (design review,
+  finding 9). The sample-rate front end, which must run in orbit-only,
+  draws 60 % of full-load power.
+- Utilization is 57.6 % in the routed partition and 38.6 % at the top,
+  whose strip is sized by its routing, against 52 %.
+- Flat timing across the hierarchy and mode powers on the routed
+  netlists of both levels have not been measured yet; the figures above
+  are earlier estimates.
+- Two markers closer together than `TURN_OFFSET` make the RTL drop a good
+  turn (`+test=marker_close` fails, design review finding 21), and fast
+  early markers after a switch to idle can hold the last words in the
+  partitions (finding 22).
 
 Figures that rest on the partition's abstract at the top, or on
 typical-corner netlists without a clock tree, are estimates.
@@ -90,7 +102,7 @@ Verilog, OpenROAD, OpenSTA and KLayout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, partition flow through global placement with its checks, `signoff --early` at both levels |
-| `make bench` | all twelve testbench runs in Verilator |
+| `make bench` | the twelve sign-off bench runs and `+test=marker_close` in Verilator |
 | `make place-channel`, `make place-top` | flow through detailed placement at each level |
 | `make power` | mode powers and clock-gating share from gate-level activity |
 | `make dft` | scan shift through every chain and the four-state check |
