@@ -72,4 +72,4 @@ about 1,100 in the 300 um of rows above it.
 For this first pass the top's clock nets are routed on default rules and
 global routing keeps its overflow (``-allow_congestion``, 10 rounds),
 which ended at 1,141 (at most 11 horizontal and 15 vertical in one tile).
-Detailed routing is bounded to 8 rounds.
+Detailed routing is bounded to 4 rounds.

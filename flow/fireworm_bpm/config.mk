@@ -59,7 +59,7 @@ export TNS_END_PERCENT = 5
 # routed with that overflow and a bounded detailed route, to see every
 # class of sign-off violation once.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # With the overflow kept, the incremental global route after repair had
 # not ended after 15 minutes, so this pass repairs nothing at global route.

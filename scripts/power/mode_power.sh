@@ -102,7 +102,7 @@ own_netlist() {
     fi
     POWER_LEVEL=$level POWER_RTL=$root/rtl POWER_NETLIST=$output \
     POWER_STDCELL_LIB=$stdcell_lib POWER_SRAM_LIB=$sram_lib \
-        yosys -m slang -c "$scripts/synth_rtl.tcl" > "$work/synth/$level.log" 2>&1 \
+        yosys -c "$scripts/synth_rtl.tcl" > "$work/synth/$level.log" 2>&1 \
         || { tail -20 "$work/synth/$level.log" >&2; fail "Yosys synthesis of $level"; }
     echo "$output"
 }
