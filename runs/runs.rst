@@ -23,6 +23,10 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R05  bpm_channel     GDS            +0.385      0.000       -0.046      0         0      500,148       early
    R05  bpm_channel     route          +0.180      0.000       +0.120      0         323    458,522       7926c8b
    R05  fireworm_bpm    global route   -0.895      -5.020      -0.246      1,900     —      739,337       7926c8b
+   R06  bpm_channel     GDS            -0.482      -2.015      +0.002      0         0      461,320       4b2f4cd
+   R06  bpm_channel     ECO            -1.500      —           +0.033      0         0      —             1ba4107
+   R07  fireworm_bpm    clock tree     -0.924      -6.549      +0.119      —         —      793,385       4b2f4cd
+   R07  fireworm_bpm    global route   —           —           —           1,141     —      —             c36005b
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -31,3 +35,8 @@ change. The first R05 row ran on an early RTL with 16 taps; its WNS is
 the flow's own extraction, which sign-off read as -0.099 ns. The other
 R05 rows give slack where each stopped: the partition at global route,
 the top after its clock tree. R04 measured the mode powers on the netlists of R03.
+The R06 GDS row gives sign-off's slack; the flow's own extraction read
++0.039 ns. The R06 ECO row was a copy of the routed partition and was not
+kept. The R07 clock-tree slack is the flow's, with placement parasitics,
+on a path from ``scan_in[20]`` that the earlier SDC timed against the
+wrong clock.

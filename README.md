@@ -9,7 +9,7 @@ loop equalizes the four channels' gain and phase. The channel partition
 `bpm_channel` is hardened once and placed four times in the top
 `fireworm_bpm`, with ten 512x64 SRAMs in all.
 
-![top level after placement](runs/img/fireworm_bpm_place_small.png)
+![top level after its clock tree](runs/img/fireworm_bpm_cts.png)
 
 ## Targets and results
 
