@@ -44,7 +44,8 @@ and shorts at pin access, and none lay on TopMetal1.
 2. Sign-off
 ===========
 
-``signoff run signoff/bpm_channel.toml`` passed 25 checks, among them
+``signoff run signoff/bpm_channel.toml`` passed 25 checks in its first
+run, among them
 drc, lvs, antenna, routing, grid, ir (0.061 % drop against 0.6 %), power
 (12.44 mW on the workload run at the typical corner), equiv, crossings,
 clocks, sdc, bench and coverage. It failed these:
@@ -104,3 +105,16 @@ The clock nets were among the nets routed again, without the tree's
 routing, so the result was not kept and the partition stays as routed by
 the flow. The ECO stage is not part of the flow until it keeps the clock
 wires and routes only the changed nets.
+
+4. Second sign-off run
+======================
+
+After the bench's clock and reset fixes the whole command ran again with
+``--record`` (figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed, 2630 s
+   SIGNOFF OPEN bpm_channel (not signed off): 26 passed; open: slack, electrical;
+   not applicable: frozen, rebuilt, levels, goals, faults, record
