@@ -31,8 +31,13 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- partitions
 # The partitions keep SIDE_MARGIN below the core's north edge, and the strip
 # takes the rest.
+# The step between partitions is floored to the site grid, because the
+# placer snaps each partition to it and a rounded 40 um channel came out at
+# 40.32 um.
 set partition_height [expr {double([[[$block findInst u_chan0] getMaster] getHeight]) / $dbu}]
 set strip_y [expr {$core_y1 - $margin - $partition_height}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set channel [expr {floor($channel / $site_width + 1e-6) * $site_width}]
 set x [expr {$core_x0 + $margin}]
 foreach name {u_chan0 u_chan1 u_chan2 u_chan3} orient {R0 MY R0 MY} {
   if {[lsearch -exact $partitions $name] < 0} {

@@ -33,7 +33,7 @@ by their plusargs.
 | flops behind clock gates | at least 92 % | 97.7 % | R04 |
 | utilization per level | 52 % | partition 52.6 % placed, 57.6 % routed (**open**); top 38.6 % of synthesized cells (**open**) | R03, R06, R07 |
 | die | about 1.7:1, long side south | 3,589.9 x 2,184.8 um, 1.64:1 | R07 |
-| channels between partitions | at most 40 um | 40 um | R07 |
+| channels between partitions | at most 40 um | 39.84, 39.84 and 40.32 um (**open**; the corrected floorplan step gives 39.84 um each, not yet rerun) | R07 |
 | partition size | about 18,000 cells | 20,810 after synthesis, without buffers (FIR_TAPS 8) | R01, R06 |
 | top size | about 15,000 cells | 22,419 after synthesis, without buffers | R03 |
 | skew across the hierarchy | at most 0.8 ns | 2.39 ns (estimate, top at its clock tree), **open** | R05, `scripts/flat_timing.sh` |
