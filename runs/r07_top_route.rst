@@ -73,3 +73,31 @@ For this first pass the top's clock nets are routed on default rules and
 global routing keeps its overflow (``-allow_congestion``, 10 rounds),
 which ended at 1,141 (at most 11 horizontal and 15 vertical in one tile).
 Detailed routing is bounded to 4 rounds.
+
+4. State of the pass
+====================
+
+The incremental global route after repair had not ended after 15
+minutes with the overflow kept, so this pass repairs nothing at global
+route (``SKIP_INCREMENTAL_REPAIR``). The flow's incremental routes also
+stopped on the overflow (GRT-0116) until they were given
+``-allow_congestion`` as well. With both, global routing ended with
+1,141 overflow, and antenna repair placed 150 diodes. Its incremental
+route and antenna check then ran for more than 25 minutes, and detailed
+routing, the GDS and the top's sign-off run were not reached in this
+pass. The floorplan check on the clock-tree database gave:
+
+.. code-block:: text
+
+   utilization: 48.0 % (target 52 %)
+   die: 3589.92 x 2184.84 um, aspect 1.64
+   channel 1: 39.84 um
+   channel 2: 39.84 um
+   channel 3: 40.32 um
+   clock gates: 125 with the test enable on test_mode
+   scan chain 16: 1528 flops ... scan chain 20: 93 flops
+
+The strip's routing needs a change of the floorplan or of the placement
+before the next run: the logic that the placer puts above the east SRAM
+(``u_magnitude``, ``u_position``) belongs nearer the strip's middle, and
+the two corner SRAMs leave only Metal5 for the nets that pass over them.
