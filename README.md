@@ -22,7 +22,7 @@ by their plusargs.
 | target | goal | measured | run |
 |---|---|---|---|
 | sample clock at slow corner, placed | WNS no worse than -0.43 ns | partition -0.085 ns (R03), top -0.05 ns (flow's view, R07) | R03, R07 |
-| setup and hold after routing, both corners | no negative slack | partition -0.482 ns setup, +0.002 ns hold (sign-off, **open**); top routed with overflow (**open**) | R06, R07 |
+| setup and hold after routing, both corners | no negative slack | partition -0.482 ns setup, +0.002 ns hold (sign-off, **open**); top not routed (**open**) | R06, R07 |
 | DRC, LVS, antennas | clean | partition clean (sign-off drc, lvs, antenna); top not yet signed off | R06 |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.0, partition 0.6) | partition 0.061 % (sign-off ir); top not yet run | R06 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
@@ -48,8 +48,9 @@ complete at full size. The RTL is frozen at commit `328b9be`
 (specification, section 11). The partition is routed to GDS on the
 current RTL and `signoff run` has run whole on it in both modes (R06):
 drc, lvs, antenna, ir, grid, equiv, gatesim, crossings and every other
-group pass, and slack and electrical stand open. The top is routed in a
-first, dirty pass with global-route overflow (R07). The misses stand in
+group pass, and slack and electrical stand open. The top has its clock
+tree and a global route that keeps its overflow (R07); its detailed
+route, GDS and sign-off run are not done yet. The misses stand in
 `signoff/pending` with their figures:
 
 - The partition misses setup by 0.482 ns on 13 endpoints in its history
@@ -106,5 +107,5 @@ Verilog, OpenROAD, OpenSTA and KLayout.
 | `make place-channel`, `make place-top` | flow through detailed placement at each level |
 | `make power` | mode powers and clock-gating share from gate-level activity |
 | `make dft` | scan shift through every chain and the four-state check |
-| `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks (not yet run whole) |
+| `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks (not yet run whole; the top does not route yet) |
 | `make views` | hand-off views of both levels and the pin-order file into `build/views/` (not yet run) |
