@@ -83,7 +83,7 @@ route (``SKIP_INCREMENTAL_REPAIR``). The flow's incremental routes also
 stopped on the overflow (GRT-0116) until they were given
 ``-allow_congestion`` as well. With both, global routing ended with
 1,141 overflow, and antenna repair placed 150 diodes. Its incremental
-route and antenna check then ran for more than 25 minutes, and detailed
+route and antenna check then ran for more than 15 minutes, and detailed
 routing, the GDS and the top's sign-off run were not reached in this
 pass. The floorplan check on the clock-tree database gave:
 
