@@ -38,8 +38,8 @@ by their plusargs.
 | top size | about 15,000 cells | 22,419 after synthesis, without buffers | R03 |
 | skew across the hierarchy | at most 0.8 ns | 2.39 ns (estimate, top at its clock tree), **open** | R05, `scripts/flat_timing.sh` |
 | scan chains | 4 per partition, one domain a chain at the top | routed partition: 4 chains of 778 flops shift exactly | R06, `scripts/dft/scan_shift.sh` |
-| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass; 99.9 % lines, 99.6 % branches; top 28 of 30 and 16 of 20 | `signoff --only bench,coverage,mutants` |
-| gate-level runs | all runs pass from random and one-filled flops | partition netlist in the top: 24 of 24 | R06 |
+| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass; top 99.9 % lines, 99.6 % branches, mutants 28 of 30 and 16 of 20; partition 99.7 % and 98.6 %, mutants 30 of 30 and 18 of 20 | `signoff --only coverage,mutants` (top), R06 (partition) |
+| gate-level runs | all runs pass from random and one-filled flops | partition netlist in the top: 12 runs from seeds 1 to 3 and ones, 24 of 24 items | R06 |
 
 ## State
 
