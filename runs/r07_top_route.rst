@@ -101,3 +101,8 @@ The strip's routing needs a change of the floorplan or of the placement
 before the next run: the logic that the placer puts above the east SRAM
 (``u_magnitude``, ``u_position``) belongs nearer the strip's middle, and
 the two corner SRAMs leave only Metal5 for the nets that pass over them.
+
+A trial fenced ``u_magnitude`` and ``u_position`` (4,391 cells) in an
+exclusive region of 600 x 433 um right of the strip's middle. Global
+placement then diverged in its first pass (GPL-0307) at a step
+coefficient of 1.05 and again at 1.02, so the fence was not kept.
