@@ -27,8 +27,8 @@ at 3.28 um the global route counts the capacity that exists:
    Total           816744        218242           26.72%             0 /  0 /  0
 
 Detailed routing went from 6,004 markers after its first pass to 1,506,
-40 and 0, then cleared the antenna repairs in four more rounds, in 42
-minutes on 8 threads. The markers of the first passes were Metal2 spacing
+1,336, 40 and 0, then cleared the antenna repairs in four more rounds, in
+42 minutes on 8 threads. The markers of the first passes were Metal2 spacing
 and shorts at pin access, and none lay on TopMetal1.
 
 .. table:: Partition runs
