@@ -22,7 +22,7 @@ LEVELS = bpm_channel fireworm_bpm
 STAGES = synth floorplan place cts grt route final
 
 .PHONY: all ci rtl-copy views-copy bpm_channel-abstract \
-	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) gp gds check report elapsed clean,$(level)-$(stage)))
+	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) gp gds check grt-trial report elapsed clean,$(level)-$(stage)))
 
 all: bpm_channel-gds
 	$(MAKE) bpm_channel-abstract
@@ -70,19 +70,20 @@ floorplan_files_fireworm_bpm = floorplan_top macros_top pdn_top
 floorplan_views_fireworm_bpm = $(BUILD_DIR)/fireworm_bpm/views/bpm_channel.lef
 cts_views_fireworm_bpm       = $(foreach corner,slow fast typ,$(BUILD_DIR)/fireworm_bpm/views/bpm_channel_$(corner).lib)
 floorplan_files    = $(CURDIR)/pin_order.cfg $(floorplan_views_$(1)) \
-	$(foreach name,$(floorplan_files_$(1)) pins pin_order rows tracks scan_replace,$(SCRIPTS)/$(name).tcl)
-floorplan_settings = REMOVE_ABC_BUFFERS|STRIP_ROWS|TARGET_UTILIZATION|CORE_ASPECT|CHANNEL_WIDTH|SIDE_MARGIN|[A-Z_]*FLOORPLAN_TCL|PIN_ORDER_FILE|MAKE_TRACKS|TAPCELL_TCL|MACRO_|PDN_TCL|FOOTPRINT_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
+	$(foreach name,$(floorplan_files_$(1)) pins pin_order rows strip_bands tracks scan_replace,$(SCRIPTS)/$(name).tcl)
+floorplan_settings = REMOVE_ABC_BUFFERS|STRIP_ROWS|STRIP_BAND_DENSITY|TARGET_UTILIZATION|CORE_ASPECT|CHANNEL_WIDTH|SIDE_MARGIN|[A-Z_]*FLOORPLAN_TCL|PIN_ORDER_FILE|MAKE_TRACKS|TAPCELL_TCL|MACRO_|PDN_TCL|FOOTPRINT_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
 floorplan_result   = 2_1_floorplan.odb
 
-place_files     = $(foreach name,scan_stitch supplies root_gates place_repair,$(SCRIPTS)/$(name).tcl)
+place_files     = $(foreach name,scan_stitch supplies root_gates strip_bands sram_regs place_repair corner_rc,$(SCRIPTS)/$(name).tcl)
 place_settings  = SLEW_MARGIN|CAP_MARGIN|GPL_|PLACE_DENSITY|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|POST_GLOBAL_PLACE|POST_RESIZE_TCL|POST_DETAIL_PLACE_TCL|ROOT_CLOCK_GATES|SCAN_CHAINS
 place_result    = 3_1_place_gp_skip_io.odb
 
-cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish,$(SCRIPTS)/$(name).tcl)
+cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_split corner_rc,$(SCRIPTS)/$(name).tcl)
 cts_settings    = CTS_|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 
-grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules
+grt_hooks_bpm_channel  = corner_rc
+grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules corner_rc
 grt_files       = $(foreach name,routing_layers $(grt_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 grt_settings    = METAL3_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
 grt_result      = 5_1_grt.odb
@@ -157,6 +158,9 @@ $(1)-do-%:
 $(1)-check:
 	$$(call orfs,$(1),run RUN_SCRIPT=$(SCRIPTS)/check_placed.tcl RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=$$(STAGE))
 	$$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/scripts/flow_check.tcl RUN_LOG_NAME_STEM=flow_check CHECK_STAGE=$$(STAGE))
+
+$(1)-grt-trial:
+	$$(call orfs,$(1),run RUN_SCRIPT=$(SCRIPTS)/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial CHECK_STAGE=$$(STAGE))
 
 $(1)-report:
 	$$(call orfs,$(1),run RUN_SCRIPT=$(SCRIPTS)/report_run.tcl RUN_LOG_NAME_STEM=report_$$(STAGE) CHECK_STAGE=$$(STAGE))

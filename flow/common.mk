@@ -89,12 +89,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 export SRAM_CLOCK_LEAD        = 0.80
 
-# Sign-off reads the slow corner with 12 % more wire capacitance and the
-# fast corner with 12 % less than the flow's extraction. With margins of
-# 0.05 and 0.08 ns the routed partition missed there by 0.10 ns of setup
-# and 0.03 ns of hold.
-export HOLD_SLACK_MARGIN      = 0.12
-export SETUP_SLACK_MARGIN     = 0.20
+# The repairs estimate each corner's wires as sign-off reads them
+# (corner_rc.tcl), so the margins cover only what detailed routing changes
+# against the estimate. Before that, margins of 0.20 and 0.12 ns on the
+# kit's values still left the routed partition 0.48 ns short at sign-off.
+export HOLD_SLACK_MARGIN      = 0.06
+export SETUP_SLACK_MARGIN     = 0.15
 
 # ---------------------------------------------------------------- routing
 export METAL3_ADJUSTMENT            = 0.50

@@ -28,6 +28,11 @@ export ABSTRACT_SOURCE ?= 3_place
 # Root clock gates, placed at the clock pin ahead of the tree
 export ROOT_CLOCK_GATES = u_front_gate/u_cell u_turn_gate/u_cell u_capture_gate/u_cell u_history_gate/u_cell
 
+# ---------------------------------------------------------------- routing
+# Repair after global routing estimates each corner's wires as sign-off
+# reads them
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/corner_rc.tcl
+
 # ---------------------------------------------------------------- scan
 # Four chains, all on adc_clk
 export SCAN_CHAINS = adc_clk {0 1 2 3}

@@ -38,6 +38,13 @@ export SIDE_MARGIN         = 40.0
 export STRIP_ROWS          = 300.0
 
 # ---------------------------------------------------------------- placement
+# Global placement may fill the rows above each top SRAM to 60 % of their
+# sites (strip_bands.tcl). Without that limit it filled them with the
+# register file and the orbit path, and global routing kept 812 overflow
+# after 20 rounds at placement. At 30, 45 and 60 % it ended without
+# overflow after 13, 9 and 6 rounds (runs/r08_strip_bands.rst).
+export STRIP_BAND_DENSITY = 60
+
 # Buffering, repair, the tree and its hold buffers add about a third to
 # the top's placed area, most of it in the bands at the partition pins.
 # Padding in global placement keeps that room free, where without it the
@@ -54,17 +61,7 @@ export ROOT_CLOCK_GATES = u_position_gate/u_cell u_gain_gate/u_cell u_poshist_ga
 export TNS_END_PERCENT = 5
 
 # ---------------------------------------------------------------- routing
-# The strip's global route keeps about 1,300 to 1,700 tracks of overflow at
-# the inner edges of the top SRAMs (runs/r06_top_route.rst), so it is
-# routed with that overflow and a bounded detailed route, to see every
-# class of sign-off violation once.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 4
-
-# With the overflow kept, the incremental global route after repair had
-# not ended after 15 minutes, so this pass repairs nothing at global route.
-export SKIP_INCREMENTAL_REPAIR      = 1
-
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # The routed partition's obstructions, and antenna diodes at the partition
 # edges, which the abstract hides

@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set lead  $::env(SRAM_CLOCK_LEAD)
 
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 
 proc arrival {iterm} {
@@ -189,6 +190,10 @@ foreach {name source} $::sram_clocks {
   puts [format "cts: %s through a buffer on %s, %d registers around at %.3f ns, clock at %.3f ns (target %.3f), slew %.3f ns" \
     $name [$net getName] [llength $around] [expr {$target + $lead}] $time $target $edge]
 }
+
+# ---------------------------------------------------------------- clock buffers within the fanout limit
+source [file join [file dirname [info script]] clock_split.tcl]
+clock_split
 
 # ---------------------------------------------------------------- constraints on the built tree
 # at_mean_arrival in the SDC turns the port delays into delays from the

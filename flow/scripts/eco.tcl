@@ -67,54 +67,8 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 
 # ---------------------------------------------------------------- clock buffers over the fanout limit
-# Liberty's fanout limit of 8 binds clock nets too, and the tree builder
-# left a few of its buffers with more loads. Such a buffer is cloned on its
-# own input net, and the clone takes the eastern half of the loads.
-set split 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  set input  [[$inst findITerm A] getNet]
-  if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $iterm]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set half  [expr {[llength $loads] / 2}]
-  set name  "[$inst getName]_split"
-  set clone [odb::dbInst_create $block $master $name]
-  set net   [odb::dbNet_create $block "[$output getName]_split"]
-  $net setSigType CLOCK
-  [$clone findITerm A] connect $input
-  [$clone findITerm X] connect $net
-  set x_sum 0
-  set y_sum 0
-  foreach load [lrange $loads $half end] {
-    set iterm [lindex $load 1]
-    $iterm disconnect
-    $iterm connect $net
-    lassign [$iterm getAvgXY] found x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  set count [expr {[llength $loads] - $half}]
-  $clone setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
-  $clone setPlacementStatus PLACED
-  incr split
-  puts "eco: $name takes $count of [llength $loads] loads of [$output getName]"
-}
+source [file join [file dirname [info script]] clock_split.tcl]
+clock_split
 
 # ---------------------------------------------------------------- electrical limits and slack
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -7,6 +7,7 @@
 # starts from short paths. Hold waits for the built tree, because the SRAM
 # clock pins are taken early from it and the ideal clock overstates hold.
 global_connect
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 
 # The functional SDC holds scan_en and test_mode by case analysis, and

@@ -6,6 +6,12 @@
 # enables are moved next to the clock pin after global placement, ahead of
 # the tree. Detailed placement then legalizes them where they stand.
 
+# The top's partial blockages over its SRAM bands hold only during global
+# placement (strip_bands.tcl).
+source [file join [file dirname [info script]] strip_bands.tcl]
+strip_bands_release
+source [file join [file dirname [info script]] sram_regs.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]

@@ -31,4 +31,9 @@ if {$strip_top ne ""} {
   set core [$block getCoreArea]
   odb::dbBlockage_create $block [$core xMin] $strip_top [$core xMax] [$core yMax]
   puts "rows: $removed rows removed above the strip"
+
+  # Partial blockages over the bands above the top SRAMs, for global
+  # placement only
+  source [file join [file dirname [info script]] strip_bands.tcl]
+  strip_bands_hold
 }

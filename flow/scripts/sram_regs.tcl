@@ -1,0 +1,62 @@
+# ==============================================================================
+# sram_regs.tcl          SRAM output registers at the SRAM's pins
+# ==============================================================================
+
+# Every SRAM output is captured by a register at the macro's pins, with the
+# memory as the only load of the net (the plan's memory rule). Global
+# placement weighs the register's many loads against its one input and
+# drew some history-SRAM registers 280 um away through the side gaps, so
+# that output's net reached 67 fF in the flow and 75.87 fF at sign-off
+# against the SRAM's 64 fF limit (runs/r06_partition_route.rst), and
+# repair put a buffer on another. After global placement each output
+# register is moved to its pin, just outside the SRAM's halo; detailed
+# placement then legalizes it there.
+
+proc sram_regs_place {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set halo_y [expr {round(7.56 * $dbu)}]
+  set row_height [expr {round(3.78 * $dbu)}]
+  set moved 0
+  set srams 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr srams
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+        error "sram_regs: [$net getName] has [llength $loads] loads, not one register"
+      }
+      set register [[lindex $loads 0] getInst]
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+      # Pins on the SRAM's south edge face down, on its north edge up.
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] - $halo_y - $row_height}]
+      } else {
+        set y [expr {[$box yMax] + $halo_y}]
+      }
+      $register setLocation $x $y
+      $register setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "sram_regs: $moved output registers moved to the pins of $srams SRAMs"
+}
+
+sram_regs_place
