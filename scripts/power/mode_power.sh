@@ -5,8 +5,10 @@
 
 # A missed target fails the script only with --strict. Each level's netlist
 # comes from the flow when the flow synthesized it from rtl/, and from a
-# Yosys run of rtl/ otherwise. --reuse-activity takes the activity files of
-# the last run in the work folder instead of simulating again.
+# Yosys run of rtl/ otherwise. --partition and --top take any netlist of
+# their level instead, routed flat ones included. --reuse-activity takes the
+# activity files of the last run in the work folder instead of simulating
+# again.
 
 set -euo pipefail
 
@@ -55,6 +57,7 @@ steps=$work/steps.txt
 : > "$steps"
 rm -f "$work/report.txt" "$work/figures.txt"
 modes=(workload orbit idle)
+saif_scope=power_bench/bench/dut
 
 step_start() {
     step_name=$1
@@ -261,6 +264,7 @@ step_start activity_windows
 for mode in "${modes[@]}"; do
     [ -s "$work/$mode/activity.saif" ] || fail "$mode run wrote no SAIF"
     python3 "$scripts/saif_window.py" "$work/$mode/activity.saif" "$work/$mode/sim.log" "$work/$mode/window.saif" \
+        "$work/$mode/saif_instances.txt" "$saif_scope" \
         || fail "$mode activity window"
 done
 step_end
@@ -270,7 +274,7 @@ step_start power
 pids=()
 for mode in "${modes[@]}"; do
     env "${sta_design[@]}" POWER_TASK=power POWER_OUTPUT="$work/$mode" \
-        POWER_SAIF="$work/$mode/window.saif" \
+        POWER_SAIF="$work/$mode/window.saif" POWER_SAIF_SCOPE="$saif_scope" \
         sta -no_splash -exit "$scripts/power_sta.tcl" > "$work/$mode/power.log" 2>&1 &
     pids+=($!)
 done

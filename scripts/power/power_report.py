@@ -48,8 +48,10 @@ def unit_modules(root):
     return names
 
 
-# Synthesis may flatten a unit into names such as u_cic.sum_i[3], so the
-# unit is the first u_ name along the path, inside or outside the dots.
+# Synthesis may flatten a unit into names such as u_cic.sum_i[3], and a
+# routed netlist is flat with names such as u_fir/_123_, which OpenSTA prints
+# like a path. The unit is the first u_ name along the path, inside or
+# outside the dots, so the flow's buffers fall to the level's own cells.
 def unit_of(path):
     parts = path.split("/")
     level = "top"
@@ -68,7 +70,7 @@ def unit_of(path):
 
 def unit_label(level, unit, modules):
     if unit == "":
-        return "bpm_channel registers" if level == "partition" else "fireworm_bpm registers"
+        return "bpm_channel own cells" if level == "partition" else "fireworm_bpm own cells"
     module = modules.get(unit)
     if module == "clk_gate":
         return f"root clock gate ({unit})"
@@ -109,6 +111,15 @@ def parse_annotation(text):
     if total == 0:
         raise ReportError("activity annotation report has no pin counts")
     return counts.get("saif", 0), total
+
+
+def parse_annotated_instances(text):
+    instances = set()
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "saif" and "/" in fields[1]:
+            instances.add(fields[1].rsplit("/", 1)[0])
+    return instances
 
 
 def parse_instances(text):
@@ -184,9 +195,12 @@ def sram_clock_energy(library):
 
 def sram_access_power(counts, energy, seconds, macros):
     by_dots = {path.replace("/", "."): path for path in macros}
+    if len(by_dots) != len(macros):
+        raise ReportError("two SRAM macros share a name once '/' reads as '.'")
     power = {}
     for name, edges in counts.items():
-        dotted = name.split("power_bench.bench.dut.", 1)[-1].rsplit(".u_access_count", 1)[0]
+        # The bench prints a flat macro name with its '/'.
+        dotted = name.split("power_bench.bench.dut.", 1)[-1].rsplit(".u_access_count", 1)[0].replace("/", ".")
         if dotted not in by_dots:
             raise ReportError(f"SRAM count {name} matches no macro instance")
         power[by_dots[dotted]] = sum(count * joules for count, joules in zip(edges, energy)) / seconds
@@ -217,6 +231,10 @@ def milliwatts(watts):
 def measure_mode(work, mode, energy):
     groups = parse_power_groups(read(work / mode / "power.txt"))
     annotated, pins = parse_annotation(read(work / mode / "annotation.txt"))
+    listed = read(work / mode / "saif_instances.txt").split()
+    matched = parse_annotated_instances(read(work / mode / "annotated_pins.txt"))
+    unmatched = [name for name in listed if name not in matched]
+    (work / mode / "unmatched_instances.txt").write_text("".join(f"{name}\n" for name in unmatched))
     instances = parse_instances(read(work / mode / "instances.txt"))
     run = parse_run(read(work / mode / "sim.log"))
 
@@ -239,6 +257,8 @@ def measure_mode(work, mode, energy):
         "sram_access": sum(access.values()),
         "stdcell": total - sram,
         "coverage": 100.0 * annotated / pins,
+        "saif_instances": len(listed),
+        "unmatched": unmatched,
         "run": run,
     }
 
@@ -265,6 +285,10 @@ def requested_window(results):
 def run_problems(mode, result):
     problems = []
     run = result["run"]
+    if result["unmatched"]:
+        problems.append(f"{mode}: {len(result['unmatched'])} of {result['saif_instances']} SAIF instances "
+                        f"match no netlist instance, such as {result['unmatched'][0]} "
+                        f"(all in {mode}/unmatched_instances.txt)")
     if result["coverage"] < ANNOTATION_FLOOR_PCT:
         problems.append(f"{mode}: SAIF annotation {result['coverage']:.1f}% of pins, "
                         f"below {ANNOTATION_FLOOR_PCT:.0f}%")
@@ -337,10 +361,10 @@ def main():
     # Report
     lines = ["Mode power and clock gating", "===========================", ""]
     lines += [
-        "Estimate on the synthesized netlists at the typical corner (1.20 V, 25 C)",
-        "with zero wire load. The netlists have no clock tree, so clock-tree power",
-        "is not included. Activity comes from zero-delay gate-level runs of the",
-        "bench, so glitch power in the arithmetic is not included either.",
+        "Estimate at the typical corner (1.20 V, 25 C) with zero wire load, since",
+        "no parasitics are read, also for a routed netlist. Activity comes from",
+        "zero-delay gate-level runs of the bench, so glitch power in the arithmetic",
+        "is not included either.",
         "",
     ]
 
@@ -353,6 +377,15 @@ def main():
         changed = changed_sources(Path(path), options.root / "rtl")
         if changed:
             lines += [f"Changed since the {level} netlist was written: {', '.join(changed)}.", ""]
+    clock_path_cells = {"partition": 0, "top": 0}
+    for path in clock_cells:
+        clock_path_cells[unit_of(path)[0]] += 1
+    lines += [
+        f"Buffers and inverters on flop clock paths: {clock_path_cells['partition']} in the four",
+        f"channels, {clock_path_cells['top']} at the top. A synthesized netlist has no clock tree,",
+        "so clock-tree power counts only where a netlist brings its own.",
+        "",
+    ]
     lines += [f"Constraints: functional SDC {'read' if sdc == 'read' else 'not read, clocks defined in the script'}.", ""]
 
     lines += ["Runs", "----", ""]
@@ -362,10 +395,16 @@ def main():
         settle = (run["window_start_ps"] - run.get("mode_write_ps", 0)) / PERIOD_PS
         rows.append((f"+test={mode}", MODE_TITLES[mode], "pass" if run["passed"] else "FAIL",
                      f"{settle:.0f}", str(run["window_cycles"]), WINDOW_ENDS[run["window_end"]],
-                     f"{results[mode]['coverage']:.1f}"))
+                     f"{results[mode]['coverage']:.1f}",
+                     f"{results[mode]['saif_instances'] - len(results[mode]['unmatched'])} of {results[mode]['saif_instances']}"))
     lines += table(["run", "mode", "bench", "window start (cycles)", "window (cycles)", "window end",
-                    "SAIF pins (%)"], rows, ["<", "<", "<", ">", ">", "<", ">"])
+                    "SAIF pins (%)", "SAIF instances found"], rows, ["<", "<", "<", ">", ">", "<", ">", ">"])
     lines.append("")
+    lines += [
+        "OpenSTA passes over SAIF instances it cannot find, so every leaf instance",
+        "of each SAIF file is checked for annotated pins in the netlist.",
+        "",
+    ]
     lines += [
         "Each window opens a settling time after the bench's MODE write reaches the",
         "pins, once the mode has taken effect, stopped units have drained and the",

@@ -89,13 +89,16 @@ if {$task eq "gating"} {
 } else {
 
     # Activity
-    read_saif -scope power_bench/bench/dut $::env(POWER_SAIF)
+    # The reader passes over SAIF instances it cannot find, so the annotated
+    # pins are kept for the check against the SAIF's instance list.
+    read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
     report_activity_annotation > $output/annotation.txt
+    report_activity_annotation -report_annotated > $output/annotated_pins.txt
 
     # SRAM clock pins
     # Their access energy comes from the counted accesses instead.
     foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
-        set_power_activity -pins [get_pins [get_full_name $macro]/A_CLK] -activity 0 -duty 0.5
+        set_power_activity -pins [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"] -activity 0 -duty 0.5
     }
 
     # Totals and groups
