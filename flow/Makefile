@@ -82,7 +82,7 @@ cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_
 cts_settings    = CTS_|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 
-grt_hooks_bpm_channel  = corner_rc
+grt_hooks_bpm_channel  = route_prepare corner_rc
 grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules corner_rc
 grt_files       = $(foreach name,routing_layers $(grt_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 grt_settings    = METAL3_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL

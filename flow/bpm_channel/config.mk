@@ -29,9 +29,9 @@ export ABSTRACT_SOURCE ?= 3_place
 export ROOT_CLOCK_GATES = u_front_gate/u_cell u_turn_gate/u_cell u_capture_gate/u_cell u_history_gate/u_cell
 
 # ---------------------------------------------------------------- routing
-# Repair after global routing estimates each corner's wires as sign-off
-# reads them
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/corner_rc.tcl
+# Layer adjustments read again, and each corner's wires estimated as
+# sign-off reads them in the repair after global routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/route_prepare.tcl
 
 # ---------------------------------------------------------------- scan
 # Four chains, all on adc_clk

@@ -61,6 +61,10 @@ export ROOT_CLOCK_GATES = u_position_gate/u_cell u_gain_gate/u_cell u_poshist_ga
 export TNS_END_PERCENT = 5
 
 # ---------------------------------------------------------------- routing
+# The strip's cells fill far less than the partition's, so Metal3 keeps
+# less for pin access. With half held back, global routing after the
+# tree kept 107 overflow at the SRAMs' inner edges after 30 rounds.
+export METAL3_ADJUSTMENT = 0.35
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # The routed partition's obstructions, and antenna diodes at the partition

@@ -1,0 +1,129 @@
+.. ======================================================================
+.. r08_strip_bands.rst      strip bands, corner-scaled repair, both levels
+.. ======================================================================
+
+=====================================================
+R08 Strip bands at the top and corner-scaled repairs
+=====================================================
+
+R07 left two causes open: the top's global route did not converge at the
+inner edges of its SRAMs, and the routed partition read 0.5 ns worse at
+sign-off than in the flow. This run fixed both in the flow, routed the
+partition again and took the top to GDS. The flow is that of commit
+``89e09a6`` and later commits of this run; the RTL is unchanged since
+``328b9be``. Slack is at the slow corner and hold at the fast corner.
+
+1. Top placement and global route
+=================================
+
+In R07 the placer filled the 300 um of rows above each top SRAM to the
+same density as the strip's middle. The west band held most of
+``u_cfg_regs`` and ``u_gain_loop`` and the east band most of
+``u_magnitude`` and ``u_position``, so their nets to the strip's middle
+crossed the SRAM edges, where only the band's own rows and the Metal5
+over the SRAM run east to west:
+
+.. code-block:: text
+
+   cell area in the band above each SRAM (R07 placement)
+   west  140,335 um2   u_cfg_regs 57,870  g_port[0] 28,277  u_gain_loop 26,274
+   east  100,458 um2   u_position 27,648  u_magnitude 27,249  g_port[3] 24,239
+
+``flow/scripts/strip_bands.tcl`` now puts a partial blockage over each
+band during global placement only, so that cells may take a given share
+of its sites. Detailed placement, the tree and repair see no blockage.
+The placed databases of three trials were routed globally with
+``make -C flow fireworm_bpm-grt-trial STAGE=3_place`` (20 rounds, Metal3
+at 50 %):
+
+.. table:: Band density trials (placed top, flow's estimates)
+
+   =================  ==========  ===============  ================  ==============
+   cells may take     WNS (ns)    rounds to 0      overflow left     wire (um)
+   =================  ==========  ===============  ================  ==============
+   no limit (R07)     -0.05       not reached      812               5,443,682
+   30 %               -0.57       13               0                 4,634,553
+   45 %               -0.05       9                0                 4,689,921
+   60 %               -0.15       6                0                 4,681,735
+   =================  ==========  ===============  ================  ==============
+
+The trials' WNS already used the corner-scaled capacitance of section 3,
+R07's did not. At 30 % the port registers of the outer partitions no
+longer fit beside their pins and half of them went to the middle. The
+flow keeps 60 % (``STRIP_BAND_DENSITY``).
+
+After the tree, with 991 hold buffers, a trial top still kept 107
+overflow after 30 rounds with Metal3 at 50 %, again at the SRAMs' inner
+edges just above the SRAM rows, where the SRAM output registers now sit.
+With Metal3 at 35 % at the top, global routing ended without overflow
+after 12 rounds. The strip's cells fill far less than the partition's, so
+the top keeps less of Metal3 for pin access.
+
+2. SRAM output registers
+========================
+
+R06 found one history SRAM output at 75.87 fF against its 64 fF limit.
+Its register had been placed below the capture SRAM, 280 um from the
+pin, and repair had put a buffer on another output. After global
+placement ``sram_regs.tcl`` now moves each output register to its pin,
+just outside the halo (128 registers in the partition, 128 at the top).
+Sign-off found no SRAM output over its limit in this run.
+
+3. Corner-scaled repairs
+========================
+
+Sign-off extracts the routed wires and scales their capacitance by 1.12
+at the slow corner and 0.88 at the fast one. ``corner_rc.tcl`` sets each
+corner's layer capacitance in the same way before the repairs after
+placement, after the tree and after global routing. On R06's routed
+partition the placement estimate moved from +0.140 ns to -0.184 ns with
+it. The setup and hold margins came down to 0.15 and 0.06 ns.
+``clock_split.tcl`` now splits clock buffers with more than eight loads
+after the tree (one in the partition, ``clkbuf_0_u_nco/setting_clk``).
+
+4. Partition
+============
+
+Global routing after repair first kept six tiles of overflow on
+TopMetal1 over the capture SRAM, the only vertical layer there. The
+layer adjustments are stored in the floorplan, so
+``route_prepare.tcl`` reads them again before global routing, and
+TopMetal1 keeps no spare. Global routing then converged, and detailed
+routing went from 5,966 markers to 1,375, 1,310, 14, 2 and 0, then cleared
+the antenna repair, in 32 minutes on 8 threads.
+
+.. table:: Partition before and after
+
+   ===========================  ==================  ==================
+   figure                       R06                 R08
+   ===========================  ==================  ==================
+   setup, flow's extraction     +0.039 ns           +0.66 ns
+   setup, sign-off              -0.482 ns           +0.092 ns
+   hold, sign-off               +0.002 ns           -0.0075 ns
+   hold buffers (tree, route)   529                 254, 9
+   utilization (flow_check)     57.6 %              57.4 %
+   capacitance, sign-off        2 over              none over
+   fanout, sign-off             1 over              none over
+   slew, sign-off               none over           2 SRAM inputs over
+   ===========================  ==================  ==================
+
+The sign-off run (``signoff run signoff/bpm_channel.toml --only
+slack,electrical``, then the whole run) read:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.007504 ns (at least 0),
+        u_capture/mem_data[37]$_DFF_P_/Q to u_capture/cap_ack$_DFF_PN0_/SCD;
+        2 of 6435 endpoints miss, by 0.01246 ns in all
+   fail slew/func/slow_1p08V_125C: 2 pins over;
+        u_hist/u_history_sram/u_macro/A_DIN[29] 0.702 ns (at most 0.5952),
+        u_hist/u_history_sram/u_macro/A_ADDR[1] 0.6264 ns (at most 0.5952)
+
+Both slew misses are history SRAM inputs whose registers stand below the
+capture SRAM, about 280 um from the pins, with no buffer on the net; the
+other long input nets had a buffer from repair. The hold miss is a scan
+path. Both call for the ECO stage on the routed database, which still
+routes every net again (R06) and was not run here.
+
+.. image:: img/bpm_channel_r08_route.png
+   :width: 40 %
