@@ -119,11 +119,25 @@ slack,electrical``, then the whole run) read:
         u_hist/u_history_sram/u_macro/A_DIN[29] 0.702 ns (at most 0.5952),
         u_hist/u_history_sram/u_macro/A_ADDR[1] 0.6264 ns (at most 0.5952)
 
+The whole run, ``signoff run signoff/bpm_channel.toml --record -j 6``,
+ended SIGNOFF OPEN with 26 checks passed, among them drc (2,483 s), lvs,
+antenna, ir (0.063 % drop), power (12.54 mW on the workload run at the
+typical corner), gatesim 24 of 24, coverage (99.70 % lines, 98.62 %
+branches) and mutants (30 of 30, 18 of 20 control). Slack and electrical
+stand open as above. The partition's own checks on ``6_final``: scan shift
+passes on 4 chains of 778 flops, and the floorplan check gives 57.4 %
+utilization, against 52 %.
+
 Both slew misses are history SRAM inputs whose registers stand below the
 capture SRAM, about 280 um from the pins, with no buffer on the net; the
 other long input nets had a buffer from repair. The hold miss is a scan
-path. Both call for the ECO stage on the routed database, which still
-routes every net again (R06) and was not run here.
+path. Both call for the ECO stage on the routed database. A trial of
+that stage on a copy repaired them in the scaled extraction (3 buffers on
+5 nets, 10 hold buffers) and rerouted 26 nets globally, but detailed
+routing stopped again on the existing wires (DRT-1010, "Unsupported
+non-orthogonal wire", 20 times on Metal2 and Metal3 jogs at the south-edge
+pins and the history SRAM's pins, whose stored segments are orthogonal),
+so the ECO stays out of the flow.
 
 .. image:: img/bpm_channel_r08_route.png
    :width: 40 %

@@ -27,6 +27,7 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R06  bpm_channel     ECO            -1.500      —           +0.033      0         0      —             1ba4107
    R07  fireworm_bpm    clock tree     -0.924      -6.549      +0.119      —         —      793,385       4b2f4cd
    R07  fireworm_bpm    global route   —           —           —           1,141     —      —             c36005b
+   R08  bpm_channel     GDS            +0.092      0.000       -0.008      0         0      458,381       2249b64
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without

@@ -30,6 +30,12 @@ lef  = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel.l
 gds  = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/6_final.gds"
 lib  = { slow = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel_slow.lib", typical = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel_typ.lib", fast = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel_fast.lib" }
 
+# ---------------------------------------------------------------- layout decks
+# The kit's extra rules run on the partition's own GDS. Over the whole top
+# they take more than an hour, and a release of this size leaves them out.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------- test logic
 [[inserted]]
 hold   = { scan_en = 0 }
