@@ -30,6 +30,47 @@ lef  = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel.l
 gds  = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/6_final.gds"
 lib  = { slow = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel_slow.lib", typical = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel_typ.lib", fast = "build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/bpm_channel_fast.lib" }
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the 32-bit register word, ignored by the register decode (interface, APB port table)"
+
+# ---------------------------------------------------------------- clock-domain crossings
+# The APB bridge's four-phase handshake (specification 4.3): the request
+# and acknowledge levels cross through two-flop synchronizers, and the
+# request's address, data and write bit, like the response's data and
+# error, are held for the whole transfer and taken only when the
+# synchronized level arrives.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.ack", "u_apb_bridge.idle", "u_apb_regs.req"]
+reason = "request, acknowledge and idle levels of the bridge handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_regs.u_reset_sync.g_load[*].stage3", "u_apb_regs.u_reset_sync.stage1", "u_apb_regs.u_reset_sync.stage2"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["adc_rst_n"]
+to     = ["u_adc_reset_sync.g_load[*].stage3", "u_adc_reset_sync.stage1", "u_adc_reset_sync.stage2", "u_apb_regs.u_adc_reset_flag.q", "u_apb_regs.u_adc_reset_flag.stage1"]
+reason = "sample-clock reset, released through its synchronizer, and the APB side's flag that it sets asynchronously to end a transfer in flight"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.req_write", "u_apb_regs.req_wdata", "u_apb_regs.req_addr"]
+to     = ["u_apb_bridge.write", "u_apb_bridge.reg_wdata", "u_apb_bridge.addr"]
+reason = "request held from the raised request until the acknowledge is seen, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.rsp_data", "u_apb_bridge.rsp_error"]
+to     = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
+reason = "response held while the acknowledge is high, taken on the synchronized acknowledge"
+
 # ---------------------------------------------------------------- layout decks
 # The kit's extra rules run on the partition's own GDS. Over the whole top
 # they take more than an hour, and a release of this size leaves them out.

@@ -56,9 +56,11 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export ROOT_CLOCK_GATES = u_position_gate/u_cell u_gain_gate/u_cell u_poshist_gate/u_cell u_sample_pin_gate/u_cell
 
 # ---------------------------------------------------------------- clock tree
-# The top's worst paths are bound by its RTL, and repairing every endpoint
-# after the tree took 15 minutes for nothing, so repair covers the worst 5 %.
-export TNS_END_PERCENT = 5
+# Repair after the tree and after global routing covers every violating
+# endpoint. With the worst 5 % only, a NAND2 in u_deswitch was left
+# driving 1 mm of wire (0.32 pF, 2.3 ns) and the routed top read -1.19 ns
+# (runs/r08_strip_bands.rst).
+export TNS_END_PERCENT = 100
 
 # ---------------------------------------------------------------- routing
 # The strip's cells fill far less than the partition's, so Metal3 keeps
