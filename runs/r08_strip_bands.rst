@@ -141,3 +141,118 @@ so the ECO stays out of the flow.
 
 .. image:: img/bpm_channel_r08_route.png
    :width: 40 %
+
+5. Top, first routed pass
+=========================
+
+The top was built from its floorplan against the R08 partition's views,
+with the bands at 60 % and Metal3 at 35 %. The tree reached the SRAM
+registers at about 5.0 ns with 952 hold buffers. Global routing ended
+without overflow after 10 rounds, and detailed routing went from 19,496
+markers to 4,086, 3,610, 66, 8 and 0 in 30 minutes on 8 threads. One
+round of antenna repair left 11 nets over their ratio. The channels are
+39.84 um each, the die 3,589.92 x 2,184.84 um.
+
+This pass repaired only the worst 5 % of endpoints after the tree and
+after global routing (``TNS_END_PERCENT``), and the routed top read
+-1.19 ns in the flow's own extraction: a NAND2 in ``u_deswitch`` drove
+1 mm of wire (0.32 pF, 2.3 ns) that repair never reached. The flow's
+final report also held 59 capacitance misses, up to 0.38 pF on 0.30, on
+the long nets between the SRAM bands and the middle, where global
+routing's estimate had shown 4. Sign-off on this GDS read:
+
+.. code-block:: text
+
+   FAIL  slack       setup/func/slow: -1.9648 ns, g_port[0].u_port_regs/word_pos_q[0]
+                     to u_deswitch/elec_i[94]; 94 of 13702 endpoints miss
+                     hold/func/slow: -0.0608 ns, u_cfg_regs scan path; 3 endpoints
+   FAIL  electrical  slew/func/slow: 148 pins over, worst 3.57 ns (at most 2.507)
+                     capacitance/func/slow: 124 pins over, worst
+                     u_pos_hist/g_mem[1].dout_reg[28]/Q 430.5 fF (at most 300)
+   FAIL  antenna     11 nets, worst ratio 1023.83 (at most 200)
+   FAIL  structure   apb_paddr[1:0] unread, not listed
+   FAIL  crossings   95 crossings with no entry
+
+The configuration now lists the two unread address bits and the bridge's
+crossings (``--only crossings,structure`` passes). The second pass repairs
+every endpoint and keeps 40 % of each slew and capacitance limit in hand
+in the repair after global routing.
+
+6. Top, second pass
+===================
+
+The second pass ran from the tree on the same placement. After the tree
+the flow read +0.12 ns, after global routing -0.24 ns on 115 endpoints
+(the serial divider of ``u_gain_loop``), and the repair after global
+routing buffered 166 nets where the first pass had buffered 13. Detailed
+routing went from 19,737 markers to 0 in 8 rounds, and its one round of
+antenna repair left 5 nets over their ratio.
+
+.. table:: Top, first and second pass
+
+   ===========================  ==================  ==================
+   figure                       first pass          second pass
+   ===========================  ==================  ==================
+   setup, flow's extraction     -1.19 ns            -0.38 ns
+   setup, sign-off              -1.965 ns, 94       -1.050 ns, 84
+   hold, sign-off               -0.061 ns, 3        -0.004 ns, 2
+   slew misses, sign-off slow   148                 120
+   capacitance misses, slow     124                 102
+   antenna nets                 11                  5
+   standard-cell area (um2)     773,700             780,749
+   utilization (flow_check)     47.1 %              47.4 %
+   ===========================  ==================  ==================
+
+The worst setup path runs from ``g_port[0].u_port_regs/word_pos_q[0]``,
+whose switch position selects the deswitch multiplexers of all four
+channels across the strip, to ``u_deswitch/elec_i[78]``. The worst slews
+are on the test enables of the root clock gates, a net that the
+functional SDC holds constant and repair after placement buffers only
+once. The worst capacitances are fanout buffers and registers of
+``u_pos_hist`` and ``u_deswitch`` driving nets of 1 to 2 mm.
+
+The GDS of the second pass was first merged without the cell LEFs
+(54 "Macro not found in LEF" warnings, after the run's folder had been
+copied), and sign-off's lvs then found every cell away from its place.
+The GDS was merged again from the same DEF, with no warning.
+
+7. Project checks on the routed netlists
+========================================
+
+``scripts/flat_timing.sh`` linked both levels' final netlists and
+extracted parasitics (the flow's extraction, not scaled by corner):
+
+.. code-block:: text
+
+   latency top        6116 registers  4.437 .. 5.750 ns  spread 1.313 ns
+   latency u_chan0    3112 registers  5.054 .. 5.344 ns  spread 0.290 ns
+   FIGURE flat_setup_wns_ns -0.525
+   FIGURE flat_hold_wns_ns -0.061
+   FIGURE hierarchy_skew_ns 1.968
+
+``scripts/power/mode_power.sh`` on both routed netlists (typical corner,
+zero wire load, estimate):
+
+.. table:: Mode power on the routed netlists
+
+   ==========  ==========  ===================  =========
+   mode        total (mW)  standard cells (mW)  SRAM (mW)
+   ==========  ==========  ===================  =========
+   full load   65.306      64.388               0.918
+   orbit-only  55.430      55.417               0.013
+   idle        17.080      17.067               0.013
+   ==========  ==========  ===================  =========
+
+Idle is 26.5 % of full load against 15 %, and orbit-only 84.9 % against
+75 %; 97.9 % of the 18,660 flops are behind clock gates. The synthesized
+netlists had given 9.1 % for idle (R04): the routed ones carry their clock
+trees, and the tree's cells ahead of the root gates, among them the top's
+chain of delay buffers that matches the partitions' insertion delay, run
+in every mode (11.3 mW of clock in the partitions' own cells and 7.7 mW
+of the top's own cells in idle).
+
+Scan shift (``scripts/dft/scan_shift.sh fireworm_bpm 6_final``) passed
+all 21 chains (16 partition chains and the top's five), and reported 6
+other structure faults: the last stages of the two reset synchronizers'
+load copies (``u_adc_reset_sync/g_load[*].stage3``,
+``u_apb_regs/u_reset_sync/g_load[0].stage3``) are not scan flops.

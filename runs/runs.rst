@@ -28,6 +28,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R07  fireworm_bpm    clock tree     -0.924      -6.549      +0.119      —         —      793,385       4b2f4cd
    R07  fireworm_bpm    global route   —           —           —           1,141     —      —             c36005b
    R08  bpm_channel     GDS            +0.092      0.000       -0.008      0         0      458,381       2249b64
+   R08  fireworm_bpm    GDS, pass 1    -1.965      —           -0.061      0         0      773,700       2249b64
+   R08  fireworm_bpm    GDS, pass 2    -1.050      -28.0       -0.004      0         0      780,749       01bd7a2
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -40,4 +42,5 @@ The R06 GDS row gives sign-off's slack; the flow's own extraction read
 +0.039 ns. The R06 ECO row was a copy of the routed partition and was not
 kept. The R07 clock-tree slack is the flow's, with placement parasitics,
 on a path from ``scan_in[20]`` that the earlier SDC timed against the
-wrong clock.
+wrong clock. The R08 rows give sign-off's slack, which scales the
+extracted capacitance by corner; area is the routed standard-cell area.
