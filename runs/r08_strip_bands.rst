@@ -216,6 +216,18 @@ The GDS of the second pass was first merged without the cell LEFs
 copied), and sign-off's lvs then found every cell away from its place.
 The GDS was merged again from the same DEF, with no warning.
 
+The whole run on it, ``signoff run signoff/fireworm_bpm.toml --record -j
+14``, ended SIGNOFF OPEN in 25 minutes with 23 checks passed, among them
+drc (1,508 s, the partitions and SRAMs as checked black boxes), lvs,
+equiv, gatesim 24 of 24, structure, crossings, routing, coverage, mutants
+and power (73.96 mW on the workload run at the typical corner). Open:
+slack, electrical, antenna, clocks, ir (1.642 % on VSS, 1.673 % on VDD,
+against 1.0 %), rtl and levels, each under its row in signoff/pending.
+The rtl check pairs ``u_gain_loop``'s 16 x 48 shift queue wrongly: the
+synthesized netlist names its flops ``queue[0][0..383]`` and
+``queue[1][0..372]``, two halves of eight entries, where the RTL has
+``queue[0..15][0..47]``.
+
 7. Project checks on the routed netlists
 ========================================
 

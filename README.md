@@ -23,7 +23,7 @@ by their plusargs.
 |---|---|---|---|
 | sample clock at slow corner, placed | WNS no worse than -0.43 ns | partition -0.15 ns, top -0.09 ns (flow's view, with sign-off's capacitance scaling) | R08 |
 | setup and hold after routing, both corners | no negative slack | partition +0.092 ns setup, -0.0075 ns hold on 2 scan inputs (**open**); top -1.050 ns setup on 84 endpoints, -0.004 ns hold (**open**); sign-off | R08 |
-| DRC, LVS, antennas | clean | partition clean; top: drc and lvs as in the R08 record, 5 antenna nets (**open**) | R08 |
+| DRC, LVS, antennas | clean | partition clean; top drc and lvs clean, 5 antenna nets (**open**) | R08 |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.0, partition 0.6) | partition 0.063 %; top 1.67 % (**open**) | R08 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
@@ -48,8 +48,11 @@ complete at full size. The RTL is frozen at commit `328b9be`
 (specification, section 11). Both levels are routed to GDS at full size
 and `signoff run` has run whole on both in both modes (R08). The
 partition ends SIGNOFF OPEN with 26 checks passed, drc and lvs among
-them. The top's figures are in runs/r08_strip_bands.rst. The misses
-stand in `signoff/pending` with their figures:
+them. The top ends SIGNOFF OPEN with 23 checks passed, among them drc,
+lvs, equiv, gatesim 24 of 24, crossings, routing and power (73.96 mW on
+the workload run at the typical corner), and it stays open at levels
+while the partition is open. The misses stand in `signoff/pending` with
+their figures:
 
 - The partition misses hold by 0.0075 ns on two scan inputs, and two
   history SRAM inputs are over their slew limit (0.702 and 0.626 ns
