@@ -112,4 +112,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # routes only the changed nets (flow/backend.rst, section 5).
 export ECO_SETUP_MARGIN     = 0.05
 export ECO_HOLD_MARGIN      = 0.05
+export ECO_HOLD_CELL        = sg13g2_dlygate4sd1_1
 export ECO_FILL_CELLS       = $(FILL_CELLS)

@@ -51,6 +51,7 @@ module mode_ctrl (
     logic       front_on;
     logic       turn_on;
     logic       full_on;
+    logic       sample_next;
 
     // ------------------------------------------------------------------------
     // Requested mode, taken at a boundary and applied at the dwell start
@@ -156,9 +157,20 @@ module mode_ctrl (
 
     // The top's sample registers must already run two cycles before the
     // first sample of a dwell, which is before the boundary has been
-    // registered, so their gate also opens on the requested mode.
-    assign sample_enable = (cfg_mode != MODE_IDLE)
-                         | (pending & (next_mode != MODE_IDLE))
-                         | (active_mode != MODE_IDLE);
+    // registered, so their gate also opens on the requested mode. The
+    // enable is a register, computed from the pending and active modes of
+    // the next cycle, so only a newly requested mode opens the gate one
+    // cycle later than the request.
+    assign sample_next = (cfg_mode != MODE_IDLE)
+                       | (~boundary & ~dwell_begin & pending & (next_mode != MODE_IDLE))
+                       | run_now;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_enable <= 1'b0;
+        end else begin
+            sample_enable <= sample_next;
+        end
+    end
 
 endmodule

@@ -121,6 +121,28 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
+# Hold cells put at the driver of a long net drive the whole wire, which
+# broke the slew limit at six history SRAM inputs. A second repair_design
+# buffers them, and the hold repair then runs again.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+
+# repair_timing leaves some hold endpoints when every move at the driver
+# would cost setup elsewhere (RSZ-0064). A delay cell at the endpoint's own
+# pin mends those.
+set hold_cells 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 \
+    -group_path_count 100 -endpoint_path_count 1] {
+  set pin [get_full_name [$path_end pin]]
+  set net [get_full_name [get_nets -of_objects [$path_end pin]]]
+  incr hold_cells
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net $net -load_pins $pin \
+    -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+  puts "eco: delay cell at $pin, slack [sta::format_time [$path_end slack] 3]"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # ---------------------------------------------------------------- legalization
 # Every cell that kept its master is locked, so that only new and resized
 # cells move and the wires at untouched pins stay valid.
@@ -240,6 +262,7 @@ foreach {label value} [list \
     "cells inserted"                 $inserted \
     "cells resized"                  $resized \
     "cells locked in legalization"   $locked \
+    "delay cells at endpoints"       $hold_cells \
     "nets rerouted"                  [llength $rerouted] \
     "antenna repair rounds"          $antenna_rounds \
     "routing violations"             $markers \

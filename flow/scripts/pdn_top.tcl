@@ -65,7 +65,11 @@ set strip_straps [expr {int(($strip_height - 5.0) / 75.6) + 1}]
 add_pdn_stripe -grid core -layer Metal5 -width 1.20 -spacing 2.58 -pitch 75.60 -offset 1.29 \
   -number_of_straps $strip_straps
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Full-width stacks under the 14 um trunks blocked Metal2 and Metal3 over
+# each rail, and detailed routing stalled on shorts to the supplies there
+# (runs/r10_top_route.rst). Ten columns keep the stacks near 4 um wide on
+# Metal2 to Metal4, which still carry a rail's current with ample margin.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 10
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
