@@ -577,7 +577,13 @@ one wire and one gate input, and its slack is reported on its own.
                                      streams
    ``gain``              top         gain loop
    ``poshist``           top         position history
+   ``sample_pin``        top         ADC pin registers
    ====================  ==========  ===================================================
+
+The ``sample_pin`` gate must open two cycles before the first sample of
+a dwell, before the mode boundary is registered. Its enable register in
+``mode_ctrl`` is therefore loaded from the requested mode and from the
+pending and active modes of the next cycle.
 
 Below the roots the RTL gates each turn-rate register group through
 ``clk_gate``, so those registers are clocked once per turn or per dwell.
@@ -849,4 +855,6 @@ reason. The changes since the freeze are listed below.
              gain-loop queue one register per entry          (R08 sign-off), rtl check of the queue
    0fa89d4   magnitude and gain-loop picks with local        re-timed R08 paths of -0.68 and -0.52 ns
              counts, gain-loop selects decoded ahead
+   7901c86   registered enable of the top's sample-pin       clock-gate check on the R08 top: a root
+             gate, computed from the next cycle's modes      gate's enable came from a NAND in u_mode_ctrl
    ========  ==============================================  ===============================================

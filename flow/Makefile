@@ -102,7 +102,7 @@ final_settings  = [A-Z_]*FINAL_REPORT_TCL|GDS_
 final_result    = 6_1_fill.odb
 
 # The ECO writes a flow variant of its own, so its result lies beside base.
-eco_files       = $(foreach name,eco eco_extract clock_split routing_layers,$(SCRIPTS)/$(name).tcl)
+eco_files       = $(foreach name,eco eco_extract clock_split routing_layers corner_rc,$(SCRIPTS)/$(name).tcl)
 eco_settings    = ECO_|FILL_CELLS|SLEW_MARGIN|CAP_MARGIN|METAL3_ADJUSTMENT|MAX_REPAIR_ANTENNAS_ITER_DRT
 eco_result      = ../eco/6_1_fill.odb
 
@@ -179,10 +179,15 @@ $(1)-eco: rtl-copy
 	$$(call stamp,$(1),eco)
 	$$(MAKE) --no-print-directory $(call eco_results,$(1))/6_final.gds
 
-# Slack before and after is read in sessions of their own (eco_extract.tcl)
+# Slack before and after is read in sessions of their own (eco_extract.tcl).
+# The second round repairs what the routed wires of the first round's new
+# cells show: hold cells driving long nets, and hold lost once the new nets
+# are extracted.
 $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb
 	$$(call eco_run,$(1),eco_extract,eco_before,ECO_EXTRACT_DB=../base/6_final ECO_EXTRACT_NAME=eco_before)
-	$$(call eco_run,$(1),eco,eco,ECO_SOURCE=../base/6_final)
+	$$(call eco_run,$(1),eco,eco,ECO_SOURCE=../base/6_final ECO_PARASITICS=eco_before ECO_REPORT=eco)
+	$$(call eco_run,$(1),eco_extract,eco_round,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_round)
+	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2)
 	$$(call eco_run,$(1),eco_extract,eco_after,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_after)
 
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_1_fill.odb

@@ -113,4 +113,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SETUP_MARGIN     = 0.05
 export ECO_HOLD_MARGIN      = 0.05
 export ECO_HOLD_CELL        = sg13g2_dlygate4sd1_1
+export ECO_PORT_BUFFER      = sg13g2_buf_1
 export ECO_FILL_CELLS       = $(FILL_CELLS)

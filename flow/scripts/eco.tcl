@@ -10,15 +10,6 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# ---------------------------------------------------------------- parasitics of the routed wires
-# The corners are extracted and scaled by eco_extract.tcl in a session of
-# its own. Extraction here would rewrite every wire in tree order, and
-# detailed_route then stops with DRT-1010 on pin jogs of untouched nets.
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(RESULTS_DIR) eco_before.$corner.spef]
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # ---------------------------------------------------------------- snapshot
 proc net_signature {net} {
@@ -117,6 +108,63 @@ global_route -start_incremental
 source [file join [file dirname [info script]] clock_split.tcl]
 clock_split
 
+# ---------------------------------------------------------------- port buffers
+# The scan chains are stitched again after the ports are buffered, so a
+# chain's last flop can drive its scan_out port together with its
+# functional loads (scan_stitch.tcl). Such an output gets its own buffer
+# at the port, as buffer_ports would have placed it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffered 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set buffered [string match sg13g2_buf_* [$cell getName]]
+    } elseif {[$cell getType] ne "CORE_ANTENNACELL"} {
+      incr loads
+    }
+  }
+  if {$buffered && $loads == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  incr port_buffers
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName] \
+    -load_pins [list [$bterm getName]] -location [list $x $y] \
+    -buffer_name eco_port_$port_buffers
+  puts "eco: port buffer at [$bterm getName]"
+}
+
+# ---------------------------------------------------------------- parasitics of the routed wires
+# The corners are extracted and scaled by eco_extract.tcl in a session of
+# its own. Extraction here would rewrite every wire in tree order, and
+# detailed_route then stops with DRT-1010 on pin jogs of untouched nets.
+#
+# The parasitics are read after the edits made with insert_buffer, which
+# refuses a mix of estimated and read parasitics (EST-0104). The placement
+# estimate comes first, so that the nets which the repairs change are
+# estimated with the corner-scaled wire values, and the SPEF files then
+# replace it on every routed net. Without an estimate the changed nets had
+# no wire at all (EST-0027), and repair_design left buf_1 cells 300 um
+# from the history SRAM's data inputs.
+source [file join [file dirname [info script]] corner_rc.tcl]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) $::env(ECO_PARASITICS).$corner.spef]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
@@ -129,16 +177,29 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
 # repair_timing leaves some hold endpoints when every move at the driver
 # would cost setup elsewhere (RSZ-0064). A delay cell at the endpoint's own
-# pin mends those.
+# pin mends those. It is connected in the database, because insert_buffer
+# refuses the mixed parasitics here.
 set hold_cells 0
+set delay_master [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
 foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 \
     -group_path_count 100 -endpoint_path_count 1] {
-  set pin [get_full_name [$path_end pin]]
-  set net [get_full_name [get_nets -of_objects [$path_end pin]]]
+  set iterm [sta::sta_to_db_pin [$path_end pin]]
+  if {$iterm eq "NULL"} {
+    puts "eco: hold endpoint [get_full_name [$path_end pin]] is a port, left"
+    continue
+  }
+  set net [$iterm getNet]
   incr hold_cells
-  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -net $net -load_pins $pin \
-    -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
-  puts "eco: delay cell at $pin, slack [sta::format_time [$path_end slack] 3]"
+  set cell [odb::dbInst_create $block $delay_master eco_hold_$hold_cells]
+  set delayed [odb::dbNet_create $block eco_hold_net_$hold_cells]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delayed
+  set box [$iterm getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  puts "eco: delay cell at [get_full_name [$path_end pin]], slack [sta::format_time [$path_end slack] 3]"
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -262,6 +323,7 @@ foreach {label value} [list \
     "cells inserted"                 $inserted \
     "cells resized"                  $resized \
     "cells locked in legalization"   $locked \
+    "port buffers"                   $port_buffers \
     "delay cells at endpoints"       $hold_cells \
     "nets rerouted"                  [llength $rerouted] \
     "antenna repair rounds"          $antenna_rounds \
@@ -275,7 +337,7 @@ foreach {label value} [list \
 foreach name $moved {
   lappend summary "new wiring: $name"
 }
-set channel [open [file join $::env(REPORTS_DIR) eco.rpt] w]
+set channel [open [file join $::env(REPORTS_DIR) $::env(ECO_REPORT).rpt] w]
 puts $channel [join $summary "\n"]
 close $channel
 puts [join $summary "\n"]
@@ -287,5 +349,7 @@ if {$markers > 0} {
 # ---------------------------------------------------------------- result
 # Written before any extraction, so that a later ECO can route on it.
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-file copy -force [file join $::env(RESULTS_DIR) $source.sdc] \
-  [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+if {$source ne "6_1_fill"} {
+  file copy -force [file join $::env(RESULTS_DIR) $source.sdc] \
+    [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+}
