@@ -32,6 +32,7 @@ all: bpm_channel-gds
 	$(MAKE) bpm_channel-eco
 	$(MAKE) bpm_channel-abstract
 	$(MAKE) fireworm_bpm-gds
+	$(MAKE) fireworm_bpm-eco
 
 $(BUILD_DIR):
 	mkdir -p $@
@@ -102,7 +103,7 @@ final_settings  = [A-Z_]*FINAL_REPORT_TCL|GDS_
 final_result    = 6_1_fill.odb
 
 # The ECO writes a flow variant of its own, so its result lies beside base.
-eco_files       = $(foreach name,eco eco_extract clock_split routing_layers corner_rc,$(SCRIPTS)/$(name).tcl)
+eco_files       = $(foreach name,eco eco_extract clock_split routing_layers corner_rc rail_repair,$(SCRIPTS)/$(name).tcl)
 eco_settings    = ECO_|FILL_CELLS|SLEW_MARGIN|CAP_MARGIN|METAL3_ADJUSTMENT|MAX_REPAIR_ANTENNAS_ITER_DRT
 eco_result      = ../eco/6_1_fill.odb
 

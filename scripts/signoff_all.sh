@@ -33,16 +33,19 @@ step signoff_channel signoff run signoff/bpm_channel.toml -j "$cores"
 step signoff_top signoff run signoff/fireworm_bpm.toml -j "$cores"
 
 # ---------------------------------------------------------------- project checks
-step scan_channel scripts/dft/scan_shift.sh bpm_channel 6_final
-step scan_top scripts/dft/scan_shift.sh fireworm_bpm 6_final
+# The final results are the ECO variants
+channel_dir=build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/eco
+top_dir=build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/eco
+step scan_channel scripts/dft/scan_shift.sh bpm_channel 6_final "$channel_dir/6_final.odb"
+step scan_top scripts/dft/scan_shift.sh fireworm_bpm 6_final "$top_dir/6_final.odb" "$channel_dir/6_final.odb"
 step xprop scripts/dft/xprop.sh
-step gates_channel scripts/dft/gate_check.sh bpm_channel
-step gates_top scripts/dft/gate_check.sh fireworm_bpm
+step gates_channel scripts/dft/gate_check.sh bpm_channel "$channel_dir/6_final.odb"
+step gates_top scripts/dft/gate_check.sh fireworm_bpm "$top_dir/6_final.odb"
 step floorplan_channel make -C flow bpm_channel-check STAGE=6_final
 step floorplan_top make -C flow fireworm_bpm-check STAGE=6_final
-step flat_timing scripts/flat_timing.sh --strict
-channel_final=build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/base/6_final.v
-top_final=build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/base/6_final.v
+step flat_timing scripts/flat_timing.sh --strict --channel "$channel_dir" --top "$top_dir"
+channel_final=$channel_dir/6_final.v
+top_final=$top_dir/6_final.v
 step mode_power scripts/power/mode_power.sh --strict --partition "$channel_final" --top "$top_final"
 
 # ---------------------------------------------------------------- tally

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/base/1_2_yosys.v"
-odb   = "build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/base/6_final.odb"
-gds   = "build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/base/6_final.gds"
+odb   = "build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/eco/6_final.odb"
+gds   = "build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/eco/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

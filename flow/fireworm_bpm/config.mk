@@ -84,3 +84,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # ---------------------------------------------------------------- scan
 # Four chains on adc_clk and one on apb_pclk, after the partitions' 16
 export SCAN_CHAINS = adc_clk {16 17 18 19} apb_pclk {20}
+
+# ---------------------------------------------------------------- final report
+# The base variant's final report leaves out the drop analysis, which stops
+# on a supply rail piece without a via (rail_repair.tcl). The ECO variant
+# ties such pieces before it routes, and its report analyses the grid.
+ifneq ($(FLOW_VARIANT),eco)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+endif

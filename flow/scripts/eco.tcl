@@ -102,6 +102,9 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- edits
+source [file join [file dirname [info script]] rail_repair.tcl]
+set rails [rail_repair]
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -165,8 +168,12 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Removing a buffer merges two routed nets, and incremental global routing
+# stopped on the merged net of the top with GRT-0703, so setup repair
+# keeps every buffer.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
 # Hold cells put at the driver of a long net drive the whole wire, which
@@ -323,6 +330,7 @@ foreach {label value} [list \
     "cells inserted"                 $inserted \
     "cells resized"                  $resized \
     "cells locked in legalization"   $locked \
+    "supply rail pieces tied"        $rails \
     "port buffers"                   $port_buffers \
     "delay cells at endpoints"       $hold_cells \
     "nets rerouted"                  [llength $rerouted] \
