@@ -113,6 +113,27 @@ netlists with the bench of R08.
 3. Mode powers
 ==============
 
+On the final databases of R10 (both ECO variants, ``runs/r10_top_route.rst``)
+``mode_power.sh`` gave the figures below, with extracted parasitics.
+
+.. table:: Mode powers on the R10 databases (estimate, typical corner)
+
+   ==========  ==========  ===============  ==========  ==========
+   mode        total       standard cells   SRAM        SRAM share
+   ==========  ==========  ===============  ==========  ==========
+   full load   73.14 mW    72.23 mW         0.91 mW     1.24 %
+   orbit-only  61.45 mW    61.43 mW         0.01 mW     0.02 %
+   idle        12.67 mW    12.66 mW         0.01 mW     0.10 %
+   ==========  ==========  ===============  ==========  ==========
+
+Idle is 17.5 % of full load in standard cells (target 15 %) and
+orbit-only 84.0 % of full load (target 75 %), both missed; 18,205 of
+18,621 flops (97.8 %) are behind a clock gate. Of the idle power, 9.96 mW
+is clock ahead of the root gates: 3.25 mW at the four partition pins,
+3.92 mW in the top's free-running tree and 2.50 mW in the top's 101 delay
+buffers that match the partitions' insertion delay. The tables that
+follow, and the breakdowns of later sections, are those of R08.
+
 The mode powers on the routed netlists are given below, with extracted
 parasitics and, for comparison, with zero wire load.
 

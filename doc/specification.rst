@@ -742,12 +742,16 @@ of 2.20 um at a 22.68 um pitch, which reach the TopMetal1 straps.
 
 The top's supply pins are TopMetal2 straps of 10 um, 5 um apart, at a
 100 um pitch over the whole core (22 a rail), which cross every
-partition's TopMetal1 straps. TopMetal1 trunk pairs of 8 um, 4 um apart,
-run north to south at 110.30 um, an eighth of 882.40 um (a partition and
-a 40 um channel), so that one pair is centred in each margin and
-channel. In the strip the trunks form a mesh with the Metal1 rails and
-seven Metal5 straps as in the partition, and the top SRAMs have the
-partition's SRAM grid. The chip feeds each rail by five TopMetal2 taps on
+partition's TopMetal1 straps. TopMetal1 trunk pairs of 14 um, 4 um
+apart, run north to south at 113.06 um, an eighth of 904.48 um (a
+partition and a 40 um channel). In the strip the trunks form a mesh with
+the Metal1 rails and seven Metal5 straps as in the partition, and the top
+SRAMs have the partition's SRAM grid. The via stack from a trunk to each
+Metal1 rail has 10 columns of cuts, about 4 um wide on Metal2 to Metal4,
+so that cells under a trunk keep their pin access. The partitions stand
+904.32 um apart (39.84 um channels), so the pairs drift from the channel
+centres; where a rail piece at a channel mouth is left without a stack,
+the ECO stage ties it to the rail two rows down with a Metal2 strap. The chip feeds each rail by five TopMetal2 taps on
 its northmost strap (*fireworm-bpm integration*, section 4.1).
 
 The static drop may reach 2.0 % of the supply per rail at 1.25 times
@@ -755,16 +759,16 @@ full-load power, so 1.6 % at full load. The drops of the two levels add,
 and the limit is shared as 1.4 % for the top grid (north taps to
 partition pins) and 0.2 % for the partition grid (pins to cells), as the
 limits of both levels set them. Sign-off's ir check reads the values
-below on R08.
+below.
 
 .. table:: Static drop per level
 
-   ==========  ======  =================================
-   grid        limit   R08
-   ==========  ======  =================================
-   top         1.4 %   1.673 % VDD, 1.642 % VSS, open
-   partition   0.2 %   0.063 %
-   ==========  ======  =================================
+   ==========  ======  =================================  ==========
+   grid        limit   R08                                R10
+   ==========  ======  =================================  ==========
+   top         1.4 %   1.673 % VDD, 1.642 % VSS, open     1.164 %
+   partition   0.2 %   0.063 %                            0.078 %
+   ==========  ======  =================================  ==========
 
 8. Memories
 ===========

@@ -33,6 +33,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R09  bpm_channel     clock trials   —           —           —           —         —      —             6987dcf
    R09  bpm_channel     ECO, R08 copy  +0.092      0.000       +0.050      0         0      —             15c8ea6
    R09  bpm_channel     GDS            +0.094      0.000       -0.067      0         0      457,748       3efcfe1
+   R10  bpm_channel     ECO            +0.093      0.000       +0.035      0         0      460,311       6ab1fe6
+   R10  fireworm_bpm    ECO            -0.069      -0.069      +0.033      0         0      781,553       c3350df
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -51,4 +53,7 @@ The R09 clock trials ran the tree builder alone on the R08 placements
 (``runs/r09_clock_tree.rst``). The R09 ECO row is the ECO stage on a copy
 of the routed R08 partition, with slack from its own scaled extraction
 (``runs/r09_eco.rst``). The R09 GDS row gives sign-off's slack
-(``runs/r09_full_pass.rst``).
+(``runs/r09_full_pass.rst``). The R10 rows give sign-off's slack on
+the ECO variants, the final results of both levels
+(``runs/r10_top_route.rst``); the top's filler step under its rail strap
+was applied after the ECO run of commit ``c3350df``.

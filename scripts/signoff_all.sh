@@ -41,8 +41,8 @@ step scan_top scripts/dft/scan_shift.sh fireworm_bpm 6_final "$top_dir/6_final.o
 step xprop scripts/dft/xprop.sh
 step gates_channel scripts/dft/gate_check.sh bpm_channel "$channel_dir/6_final.odb"
 step gates_top scripts/dft/gate_check.sh fireworm_bpm "$top_dir/6_final.odb"
-step floorplan_channel make -C flow bpm_channel-check STAGE=6_final
-step floorplan_top make -C flow fireworm_bpm-check STAGE=6_final
+step floorplan_channel make -C flow bpm_channel-check STAGE=6_final FLOW_VARIANT=eco
+step floorplan_top make -C flow fireworm_bpm-check STAGE=6_final FLOW_VARIANT=eco
 step flat_timing scripts/flat_timing.sh --strict --channel "$channel_dir" --top "$top_dir"
 channel_final=$channel_dir/6_final.v
 top_final=$top_dir/6_final.v

@@ -284,6 +284,7 @@ set antennas [check_antennas -report_file [file join $::env(REPORTS_DIR) eco_ant
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement -verbose
+rail_fill
 
 # ---------------------------------------------------------------- cells and wires against the routed database
 set inserted 0

@@ -118,3 +118,43 @@ proc rail_repair {} {
   puts "rail_repair: $repaired rail pieces tied"
   return $repaired
 }
+
+# The gap under a strap breaks the NWell spacing between the cells on
+# either side (NW.b, 0.62 um). Once the fillers are placed, each row's gap
+# under a strap gets a filler of its width, which holds only the rails,
+# and the blockage goes, since the placement check counts a cell on a
+# blocked site as outside the rows.
+proc rail_fill {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set filled 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {$x2 - $x1 != 960} {
+      continue
+    }
+    odb::dbBlockage_destroy $blockage
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < $y1 || [$row_box yMax] > $y2
+          || [$row_box xMin] > $x1 || [$row_box xMax] < $x2} {
+        continue
+      }
+      if {![strap_site_free $block $x1 [$row_box yMin] $x2 [$row_box yMax]]} {
+        continue
+      }
+      incr filled
+      set cell [odb::dbInst_create $block [$db findMaster sg13g2_fill_2] rail_fill_$filled]
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x1 [$row_box yMin]
+      $cell setPlacementStatus FIRM
+    }
+  }
+  global_connect
+  puts "rail_fill: $filled fillers under supply straps"
+  return $filled
+}
