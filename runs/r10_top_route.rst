@@ -136,9 +136,11 @@ from ``u_apb_bridge/addr[6]`` through a ``buf_2`` driving 456 fF (1.44
 ns slew) and a ``nand4_1`` driving 154 fF (2.75 ns slew) into
 ``u_cfg_regs/reg_rdata[10]``.
 
-The partition's stage was run a second time with the final scripts in a
-separate build folder, and gave the same DEF and netlist as the signed-off
-one.
+The partition's stage was run a second time, with the scripts of commit
+``c3350df`` (rail repair and setup repair without buffer removal added),
+in a separate build folder, and gave the same DEF and netlist as the
+signed-off one. The filler step under rail straps came later; the
+partition has no strap, but ``make`` will run its ECO stage again.
 
 5. Sign-off
 ===========
@@ -271,3 +273,10 @@ insertion delay.
   from its clock tree; the top's sign-off above already reads the new
   views.
 - The top's trunks stay on the 40 um channel pitch (section 3).
+- The partition's stages up to routing are those of R09, built before
+  ``clock_split.tcl`` learned to split a buffer until it is within the
+  fanout limit; ``make`` redoes the partition from its clock tree. The
+  ECO stage splits such buffers on the routed database.
+- ``scan_stitch.tcl`` still connects a chain's ends past the port
+  buffers; the ECO adds output port buffers, but the three top scan
+  inputs stay open.
