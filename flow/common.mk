@@ -83,6 +83,10 @@ export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 200
 export PRE_CTS_TCL       = $(HOOKS)/cts_prepare.tcl
 export LEAF_GATE_SPAN    = 150
+# Clock pins farther than this (um) from their net's driver get a buffer
+# of their own after the tree (clock_leaves.tcl).
+export CTS_LEAF_REACH    = 400
+export CTS_REACH_CELL    = sg13g2_buf_4
 export POST_CTS_TCL      = $(HOOKS)/cts_finish.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read again
@@ -110,7 +114,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # ---------------------------------------------------------------- ECO on the routed database
 # make LEVEL-eco repairs the final database in the flow variant eco and
 # routes only the changed nets (flow/backend.rst, section 5).
-export ECO_SETUP_MARGIN     = 0.05
+# The changed nets are judged on a placement estimate until they are
+# routed: the top's second round read +0.054 ns and its routed result
+# -0.069 ns (R10), so setup repair aims 0.15 ns above zero.
+export ECO_SETUP_MARGIN     = 0.15
 export ECO_HOLD_MARGIN      = 0.05
 export ECO_HOLD_CELL        = sg13g2_dlygate4sd1_1
 export ECO_PORT_BUFFER      = sg13g2_buf_1

@@ -142,19 +142,39 @@ foreach direction {inward outward} {
   }
 
   # Skew only between registers, since a port's reference pin carries a
-  # latency of its own.
+  # latency of its own. A clock gate's enable is timed against the gate's
+  # own clock pin, which stands ahead of the tree below it by the plan
+  # (root and leaf gates at the head of their branch), so its skew is that
+  # branch's insertion delay. Those endpoints are counted apart and
+  # reported, not judged against the skew target; their slack is in the
+  # setup and hold figures above.
   set ends [find_timing_paths -path_delay $side -from $registers -through $boundary -group_path_count 3000 -endpoint_path_count 1]
   set worst_skew 0.0
   set skew_end ""
   set skew_pin ""
+  set gate_skew 0.0
+  set gate_end ""
+  set gate_count 0
   foreach end $ends {
     if {![$end is_check]} continue
     set skew [$end clk_skew]
+    set cell [get_property [get_cells -of_objects [$end pin]] ref_name]
+    if {[string match *lgcp* $cell]} {
+      incr gate_count
+      if {abs($skew) > abs($gate_skew)} {
+        set gate_skew $skew
+        set gate_end [get_full_name [$end pin]]
+      }
+      continue
+    }
     if {abs($skew) > abs($worst_skew)} {
       set worst_skew $skew
       set skew_end [get_full_name [$end pin]]
       set skew_pin [$end pin]
     }
+  }
+  if {$skew_pin eq ""} {
+    fail "no register-to-register path crosses the boundary $direction"
   }
   if {$worst_slack eq ""} {
     fail "no timed path crosses the boundary $direction"
@@ -167,7 +187,8 @@ foreach direction {inward outward} {
   }
   puts "FIGURE flat_${direction}_${side}_slack_ns [ns $worst_slack]"
   puts "FIGURE flat_${direction}_skew_${corner}_ns [ns $worst_skew]"
-  puts "crossing $direction: [llength $ends] endpoints, worst skew at $skew_end"
+  puts "FIGURE flat_${direction}_gate_enable_skew_${corner}_ns [ns $gate_skew]"
+  puts "crossing $direction: [llength $ends] endpoints, worst skew at $skew_end; $gate_count clock-gate enables, worst skew at $gate_end"
 }
 
 # ---------------------------------------------------------------- latency spread

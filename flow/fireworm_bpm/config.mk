@@ -64,6 +64,12 @@ export ROOT_CLOCK_GATES = u_position_gate/u_cell u_gain_gate/u_cell u_poshist_ga
 # (runs/r08_strip_bands.rst).
 export TNS_END_PERCENT = 100
 
+# The registers next to the sample-clock ports are kept within 0.25 ns of
+# their mean clock arrival (clock_leaves.tcl); sign-off's port-register
+# skew limit is 0.5 ns, and R10 missed it by 14 ps.
+export CTS_PORT_REGISTERS   = adc_ch* rev_marker tbt_* fa_* sw_*
+export CTS_PORT_SKEW_TARGET = 0.25
+
 # ---------------------------------------------------------------- routing
 # The strip's cells fill far less than the partition's, so Metal3 keeps
 # less for pin access. With half held back, global routing after the

@@ -195,6 +195,13 @@ foreach {name source} $::sram_clocks {
 source [file join [file dirname [info script]] clock_split.tcl]
 clock_split
 
+# ---------------------------------------------------------------- far clock pins and port-register skew
+source [file join [file dirname [info script]] clock_leaves.tcl]
+clock_reach $::env(CTS_LEAF_REACH) $::env(CTS_REACH_CELL)
+if {[info exists ::env(CTS_PORT_REGISTERS)]} {
+  port_balance $::env(CTS_PORT_REGISTERS) $::env(CTS_PORT_SKEW_TARGET) $::env(CTS_REACH_CELL)
+}
+
 # ---------------------------------------------------------------- constraints on the built tree
 # at_mean_arrival in the SDC turns the port delays into delays from the
 # registers' mean clock arrival once the tree is built.

@@ -148,6 +148,51 @@ foreach bterm [$block getBTerms] {
   puts "eco: port buffer at [$bterm getName]"
 }
 
+# An input whose net reaches logic other than buffers gets one buffer at
+# the port, which takes every load but the antenna diodes. The top's
+# scan_in[16], [17] and [20] met their first flops directly (R10 sign-off),
+# because the chains were stitched after the ports were buffered. Clock
+# inputs keep their tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$cell getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lappend loads [sta::find_pin [$iterm getName]]
+    if {![string match sg13g2_buf_* [$cell getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  incr port_buffers
+  insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [$net getName] \
+    -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_port_$port_buffers
+  puts "eco: port buffer at [$bterm getName], [llength $loads] loads"
+}
+
 # ---------------------------------------------------------------- parasitics of the routed wires
 # The corners are extracted and scaled by eco_extract.tcl in a session of
 # its own. Extraction here would rewrite every wire in tree order, and
@@ -210,6 +255,45 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 \
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# ---------------------------------------------------------------- drivers over their capacitance limit
+# repair_design judges a net by its own estimate of the wire, and left
+# buf_1 port buffers driving up to 335 fF of routed wire against their
+# 300 fF limit (R10 top sign-off, output4900 at tbt_data[9]). A driver
+# whose read load still breaks its limit takes the next drive strength of
+# its cell.
+set upsized 0
+with_output_to_variable violators {report_check_types -max_capacitance -violators}
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $cell -> stem size]} {
+    puts "eco: $pin_name over its capacitance limit, $cell has no larger size"
+    continue
+  }
+  set bigger ""
+  foreach next {2 4 8 16} {
+    if {$next > $size && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
+      set bigger $stem$next
+      break
+    }
+  }
+  if {$bigger eq ""} {
+    puts "eco: $pin_name over its capacitance limit, $cell has no larger size"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  incr upsized
+  puts "eco: $pin_name over its capacitance limit, $cell sized up to $bigger"
+}
+report_worst_slack -max -digits 3
 
 # ---------------------------------------------------------------- legalization
 # Every cell that kept its master is locked, so that only new and resized
@@ -334,6 +418,7 @@ foreach {label value} [list \
     "supply rail pieces tied"        $rails \
     "port buffers"                   $port_buffers \
     "delay cells at endpoints"       $hold_cells \
+    "drivers sized up for capacitance" $upsized \
     "nets rerouted"                  [llength $rerouted] \
     "antenna repair rounds"          $antenna_rounds \
     "routing violations"             $markers \
