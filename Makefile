@@ -79,9 +79,9 @@ TOP      := build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/base
 
 # Views go to one folder with a manifest and are read back there. The
 # Liberty and LEF are written there too, so the flow's results stay as
-# the flow left them.
+# the flow left them. They come from the final results, the ECO variants.
 views:
-	scripts/views/views.sh $(VIEWS) $(CHANNEL) $(TOP)
+	scripts/views/views.sh $(VIEWS) $(CHANNEL:base=eco) $(TOP:base=eco)
 
 # ---------------------------------------------------------------- continuous integration
 ci:

@@ -191,8 +191,11 @@ $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb
 	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2)
 	$$(call eco_run,$(1),eco_extract,eco_after,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_after)
 
+# The variant's constraints are the base's, under the final name that the
+# views and the checks read.
 $(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_1_fill.odb
 	$$(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds)
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_final.sdc
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))

@@ -81,12 +81,22 @@ export ROOT_CLOCK_PORT                = adc_clk
 # partition's latency fell from 2.95 to 2.81 ns at 200 um (runs/r09_clock_tree.rst).
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 200
+# The tree builder picks its buffer from this list. Left to choose from
+# every buffer, it built the top's tree of buf_16 (2,074 of them); on the
+# same placement buf_8 took the clock cells' power from 18.5 to 12.1 mW
+# (slow corner, default activity) for 0.14 ns more mean latency, while
+# buf_2 and buf_4 gave 8.8 mW but 5.5 ns of latency and 0.50 ns of slew
+# at 93 register clock pins (flow/backend.rst, section 3).
+export CTS_BUF_LIST      = sg13g2_buf_4 sg13g2_buf_8
 export PRE_CTS_TCL       = $(HOOKS)/cts_prepare.tcl
 export LEAF_GATE_SPAN    = 150
 # Clock pins farther than this (um) from their net's driver get a buffer
 # of their own after the tree (clock_leaves.tcl).
-export CTS_LEAF_REACH    = 400
-export CTS_REACH_CELL    = sg13g2_buf_4
+# The buffer at the far pins is CTS_REACH_CELL, and the one beside the
+# driver that takes the long wire is CTS_REACH_WIRE_CELL.
+export CTS_LEAF_REACH      = 400
+export CTS_REACH_CELL      = sg13g2_buf_4
+export CTS_REACH_WIRE_CELL = sg13g2_buf_8
 export POST_CTS_TCL      = $(HOOKS)/cts_finish.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read again

@@ -2,9 +2,9 @@
 # clock_leaves.tcl       far clock sinks and port-register skew after the tree
 # ==============================================================================
 
-# One buffer on clock net $net, placed at the middle of $iterms, takes
-# those loads over. Returns the buffer.
-proc clock_leaf_buffer {net iterms cell prefix} {
+# One buffer on clock net $net, placed at the middle of $iterms or at
+# $at (x y in database units), takes those loads over. Returns the buffer.
+proc clock_leaf_buffer {net iterms cell prefix {at {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set index 0
@@ -27,7 +27,11 @@ proc clock_leaf_buffer {net iterms cell prefix} {
     $iterm connect $output
   }
   set count [llength $iterms]
-  $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  if {[llength $at]} {
+    $buffer setLocation {*}$at
+  } else {
+    $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  }
   $buffer setPlacementStatus PLACED
   return $buffer
 }
@@ -40,8 +44,11 @@ proc clock_leaf_buffer {net iterms cell prefix} {
 # pins more than $reach um from their net's driver get a buffer of their
 # own at their middle, one for each group of such pins within half that
 # distance of each other; the long wire then ends at a buffer input, whose
-# slew limit is the cell's.
-proc clock_reach {reach cell} {
+# slew limit is the cell's. A second buffer beside the driver takes the
+# long wire, so that the driver's near loads keep a short net: with buf_8
+# trees, near registers on a net that also carried an 800 um wire read
+# 0.27 ns of slew at the slow corner.
+proc clock_reach {reach cell wire_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$reach * $dbu}]
@@ -89,13 +96,14 @@ proc clock_reach {reach cell} {
       }
       set far $rest
       set buffer [clock_leaf_buffer $net $group $cell clkreach]
-      incr inserted
+      clock_leaf_buffer $net [list [$buffer findITerm A]] $wire_cell clkreach [list $dx $dy]
+      incr inserted 2
       puts [format "clock_reach: %s on %s takes %d pins, the farthest %.0f um from %s" \
         [$buffer getName] [$net getName] [llength $group] [expr {double($distance) / $dbu}] \
         [[$driver getInst] getName]]
     }
   }
-  puts "clock_reach: $inserted buffers at far clock pins"
+  puts "clock_reach: $inserted buffers for far clock pins"
 }
 
 # ---------------------------------------------------------------- port registers

@@ -197,7 +197,7 @@ clock_split
 
 # ---------------------------------------------------------------- far clock pins and port-register skew
 source [file join [file dirname [info script]] clock_leaves.tcl]
-clock_reach $::env(CTS_LEAF_REACH) $::env(CTS_REACH_CELL)
+clock_reach $::env(CTS_LEAF_REACH) $::env(CTS_REACH_CELL) $::env(CTS_REACH_WIRE_CELL)
 if {[info exists ::env(CTS_PORT_REGISTERS)]} {
   port_balance $::env(CTS_PORT_REGISTERS) $::env(CTS_PORT_SKEW_TARGET) $::env(CTS_REACH_CELL)
 }

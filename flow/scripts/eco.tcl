@@ -116,6 +116,12 @@ clock_split
 # chain's last flop can drive its scan_out port together with its
 # functional loads (scan_stitch.tcl). Such an output gets its own buffer
 # at the port, as buffer_ports would have placed it.
+# A buffer, or a delay cell that hold repair put at the port, stands
+# between a port and its logic.
+proc port_buffer_cell {name} {
+  regexp {^sg13g2_(buf|dlygate)} $name
+}
+
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -130,7 +136,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set cell [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
-      set buffered [string match sg13g2_buf_* [$cell getName]]
+      set buffered [port_buffer_cell [$cell getName]]
     } elseif {[$cell getType] ne "CORE_ANTENNACELL"} {
       incr loads
     }
@@ -176,7 +182,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     lappend loads [sta::find_pin [$iterm getName]]
-    if {![string match sg13g2_buf_* [$cell getName]]} {
+    if {![port_buffer_cell [$cell getName]]} {
       set logic 1
     }
   }
