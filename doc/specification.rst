@@ -602,10 +602,16 @@ pin's own net holds only the root gates. Every other sink of the pin
 free-running buffer, and at the top the four partition clock pins take
 a branch of their own with a buffer at each pin. A leaf gate whose
 registers span more than 150 um also drives its tree through a
-``buf_16``. The tree builder balances the branches with delay buffers,
-and at the top it counts the partition's insertion delay from its
-timing view, so the partition pins are reached that much earlier than
-the top's registers. In R09 the partition's registers are clocked a mean
+``buf_16``. The tree builder builds the rest of the tree from
+``buf_8`` (``CTS_BUF_LIST``; it chose ``buf_16`` throughout before R11).
+It balances the branches with delay buffers, and at the top it counts the
+partition's insertion delay from its timing view (the view's latest
+register path), so the partition pins are reached that much earlier than
+the top's registers. After the tree, a clock pin more than 400 um from
+its net's driver gets a ``buf_4`` beside it, driven through a ``buf_8``
+beside the driver, and at the top the registers next to the sample-clock
+ports are kept within 0.25 ns of their mean clock arrival by one more
+buffer level on early leaf nets (``flow/backend.rst``, section 3). In R09 the partition's registers are clocked a mean
 2.23 ns after its pin at the slow corner, with 0.52 ns of skew, and the
 partition pins at the top about 1.5 ns after the top's pin
 (``runs/r09_clock_tree.rst``).

@@ -41,7 +41,10 @@ proc clock_leaf_buffer {net iterms cell prefix {at {}}} {
 # from their buffer to a lone register (clknet_3_6_1_poshist_clk_regs
 # reached u_pos_hist/ptr[1] 1,392 um away, 416 ps of clock-pin slew at
 # typical against 150, runs/r10_top_route.rst). Register and gate clock
-# pins more than $reach um from their net's driver get a buffer of their
+# pins (not an SRAM's, whose tap is chosen for its slew in cts_finish.tcl,
+# and whose pin row a buffer crowded: 36 Metal4 shorts with the SRAM's
+# supply pins at the history SRAM's data pins in a first R11 partition
+# route) more than $reach um from their net's driver get a buffer of their
 # own at their middle, one for each group of such pins within half that
 # distance of each other; the long wire then ends at a buffer input, whose
 # slew limit is the cell's. A second buffer beside the driver takes the
@@ -72,7 +75,8 @@ proc clock_reach {reach cell wire_cell} {
     lassign [$driver getAvgXY] ok dx dy
     set far {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [string match sg13g2_buf_* [$master getName]] || [$master isBlock]} {
         continue
       }
       lassign [$iterm getAvgXY] ok x y

@@ -161,8 +161,8 @@ foreach bterm [$block getBTerms] {
 # inputs keep their tree.
 set clock_ports {}
 foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+  foreach clock_source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $clock_source]
   }
 }
 foreach bterm [$block getBTerms] {
