@@ -113,8 +113,34 @@ netlists with the bench of R08.
 3. Mode powers
 ==============
 
-On the final databases of R10 (both ECO variants, ``runs/r10_top_route.rst``)
-``mode_power.sh`` gave the figures below, with extracted parasitics.
+On the final databases of R11 (both ECO variants, ``runs/r11_clock_eco.rst``:
+the partition with its ``buf_8`` clock tree, the top still with R10's
+``buf_16`` tree) ``mode_power.sh --work build/power_r11`` gave the figures
+below, with extracted parasitics.
+
+.. table:: Mode powers on the R11 databases (estimate, typical corner)
+
+   ==========  ==========  ===============  ==========  ==========
+   mode        total       standard cells   SRAM        SRAM share
+   ==========  ==========  ===============  ==========  ==========
+   full load   65.73 mW    64.82 mW         0.91 mW     1.38 %
+   orbit-only  56.16 mW    56.15 mW         0.01 mW     0.02 %
+   idle        11.70 mW    11.68 mW         0.01 mW     0.11 %
+   ==========  ==========  ===============  ==========  ==========
+
+The partition's ``buf_8`` tree took 7.4 mW off full load (1.85 mW a
+partition), 5.3 mW off orbit-only and 1.0 mW off idle, so both ratios
+rose: idle is 18.0 % of full load in standard cells and orbit-only
+85.4 %, both missed; 97.8 % of 18,621 flops are behind a clock gate. Of
+the 11.70 mW in idle, 8.99 mW is clock: 2.22 mW ahead of the root gates
+at the four partition pins (R10: 3.25 mW), 4.11 mW in the top's
+free-running tree (3.92 mW), 2.38 mW in the top's 104 delay buffers
+ahead of its root gates (2.50 mW) and 0.24 mW on the APB clock. The
+top's tree is the next to move to ``buf_8``; on its R11 placement that
+took its clock cells from 18.5 to 12.4 mW at slow (``flow/backend.rst``,
+section 3).
+
+The R10 figures, for comparison:
 
 .. table:: Mode powers on the R10 databases (estimate, typical corner)
 

@@ -35,6 +35,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R09  bpm_channel     GDS            +0.094      0.000       -0.067      0         0      457,748       3efcfe1
    R10  bpm_channel     ECO            +0.093      0.000       +0.035      0         0      460,311       6ab1fe6
    R10  fireworm_bpm    ECO            -0.069      -0.069      +0.033      0         0      781,553       c3350df
+   R11  bpm_channel     ECO            +0.138      0.000       +0.050      0         0      —             f4cf25d
+   R11  fireworm_bpm    ECO            -0.029      -0.029      +0.048      0         1      780,448       f4cf25d
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -57,3 +59,8 @@ of the routed R08 partition, with slack from its own scaled extraction
 the ECO variants, the final results of both levels
 (``runs/r10_top_route.rst``); the top's filler step under its rail strap
 was applied after the ECO run of commit ``c3350df``.
+The R11 partition row gives the ECO stage's own scaled extraction: its
+sign-off run was cut off with drc still running when the machine was
+replaced, and its report was lost with the build folder. The R11 top row
+gives sign-off's slack on its ECO variant; its one DRC marker is a
+VDD-to-VSS short at the rail strap (``runs/r11_clock_eco.rst``).

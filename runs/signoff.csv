@@ -17,16 +17,16 @@ bpm_channel,wire_length_um,1.60935e+06
 fireworm_bpm,bench_cycles_per_position,98
 fireworm_bpm,bench_marker_to_switch_cycles,3
 fireworm_bpm,bench_position_latency_cycles,183
-fireworm_bpm,cell_area_um2,781553
+fireworm_bpm,cell_area_um2,780448
 fireworm_bpm,core_area_um2,7.97849e+06
 fireworm_bpm,die_area_um2,8.10588e+06
 fireworm_bpm,excepted_endpoints,368
 fireworm_bpm,exceptions,16
-fireworm_bpm,hold_slack_ns,0.033457
+fireworm_bpm,hold_slack_ns,0.048431
 fireworm_bpm,max_delays_ns,68.5
 fireworm_bpm,period_ns,8.5
-fireworm_bpm,power_mw,69.3401
-fireworm_bpm,setup_slack_ns,-0.068609
+fireworm_bpm,power_mw,69.5914
+fireworm_bpm,setup_slack_ns,-0.028648
 fireworm_bpm,synth_cells,24808
 fireworm_bpm,timed_endpoints,31474
-fireworm_bpm,wire_length_um,4.35915e+06
+fireworm_bpm,wire_length_um,4.35559e+06

@@ -7,6 +7,8 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/flat_timing
 strict=0
+# Cores of the two STA sessions (three threads each)
+cpus=${FLAT_TIMING_CPUS:-8-10}
 results() {
     echo "$root/build/flow/$1/results/ihp-sg13g2/$1/base"
 }
@@ -85,7 +87,7 @@ if {[grt::have_routes]} {
   estimate_parasitics -placement -spef_file $top_spef
 }
 EOF
-    taskset -c 8-10 openroad -no_splash -no_init -threads 3 -exit "$run/top_export.tcl" >"$run/top_export.log" 2>&1 \
+    taskset -c "$cpus" openroad -no_splash -no_init -threads 3 -exit "$run/top_export.tcl" >"$run/top_export.log" 2>&1 \
         || fail "netlist export from $top_stage.odb failed, see $run/top_export.log"
 fi
 [ -s "$top_netlist" ] || fail "no top netlist $top_netlist"
@@ -102,7 +104,7 @@ for corner in slow fast; do
     CORNER=$corner WORK=$run ROOT=$root \
     TOP_NETLIST=$top_netlist TOP_SPEF=$run/top_joined.spef \
     CHANNEL_NETLIST=$channel_netlist CHANNEL_SPEF=$run/channel_core.spef \
-        taskset -c 8-10 sta -no_splash -threads 3 -exit "$root/scripts/flat_timing.tcl" >"$run/$corner.log" 2>&1 &
+        taskset -c "$cpus" sta -no_splash -threads 3 -exit "$root/scripts/flat_timing.tcl" >"$run/$corner.log" 2>&1 &
 done
 wait
 

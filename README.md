@@ -9,7 +9,7 @@ loop equalizes the four channels' gain and phase. The channel partition
 `bpm_channel` is hardened once and placed four times in the top
 `fireworm_bpm`, with ten 512x64 SRAMs in all.
 
-![routed top level, R10](runs/img/fireworm_bpm_r10_route.png)
+![routed top level, R11](runs/img/fireworm_bpm_r11_route.png)
 
 ## Targets and results
 
@@ -17,57 +17,59 @@ The table below holds each target of the specification against the
 figure measured on this repository's design. Figures from synthesized or
 placed netlists at the typical corner, or with ideal clocks, are
 estimates, and say so. Runs are recorded in `runs/`, bench runs are named
-by their plusargs. The figures come from R10 (`runs/r10_top_route.rst`):
-the routed R09 partition after the ECO stage of commit `6ab1fe6`, and the
-top on the RTL of commit `7901c86` after its own ECO stage.
+by their plusargs. The figures come from R11 (`runs/r11_clock_eco.rst`):
+the partition rebuilt from its clock tree with `buf_8` trees and its ECO
+stage (scripts of commit `f4cf25d`), and the top rebuilt from its
+placement with the clock-leaf steps and the new ECO steps, still with a
+`buf_16` tree and against the R10 partition views (commit `39a9ddc`, its
+ECO's second round with `f4cf25d`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.093 ns setup, +0.035 ns hold; top -0.069 ns setup on 1 of 13,624 endpoints (**open**), hold met; sign-off | R10 |
-| DRC, LVS, antennas | clean | clean at both levels (top: drc with the partitions and SRAMs as checked black boxes) | R10 |
-| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.078 %, top 1.164 % at the workload; summed and scaled to 1.25 x full load 1.64 % (VSS), margin 0.36 % | R10 |
+| setup and hold after routing, both corners | no negative slack | partition +0.093 ns setup, +0.035 ns hold (sign-off, R10; R11's ECO stage read +0.138 and +0.050 ns on its own extraction); top -0.029 ns setup on 1 of 13,624 endpoints (**open**), hold +0.048 ns; sign-off | R10, R11 |
+| DRC, LVS, antennas | clean | partition clean (R10); top: one VDD-to-VSS short at the ECO's rail strap in drc and lvs (**open**), antennas pass (drc with the partitions and SRAMs as checked black boxes) | R10, R11 |
+| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.078 % (R10), top 1.204 % VSS and 1.039 % VDD at the workload (R11); summed and scaled to 1.25 x full load 1.64 % (VSS) on R10, margin 0.36 %; not summed on R11 | R10, R11 |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.22 ns mean, 0.53 ns skew (sign-off; R08 2.50 to 2.98 ns) | R10 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
 | last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
-| idle power | at most 15 % of full load (cells) | 17.5 % (estimate, final netlists with extracted parasitics; R08 25.5 %), **open** | R10, `doc/power.rst` |
-| orbit-only power | at most 75 % of full load | 84.0 % (estimate, as above; R08 85.5 %), **open** | R10, `doc/power.rst` |
-| flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels); every root gate's enable from a register | R10 |
-| utilization per level | 52 % within 4 points | partition 54.6 %, top 48.0 % (`flow_check`) | R10 |
+| idle power | at most 15 % of full load (cells) | 18.0 % (estimate, final netlists with extracted parasitics; R10 17.5 %, R08 25.5 %), **open** | R11, `doc/power.rst` |
+| orbit-only power | at most 75 % of full load | 85.4 % (estimate, as above; R10 84.0 %), **open** | R11, `doc/power.rst` |
+| flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels); every root gate's enable from a register | R10, R11 |
+| utilization per level | 52 % within 4 points | partition 53.2 %, top 47.99 % (**open**) (`flow_check`) | R11 |
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.2 x 2,203.7 um (8,105,802 um2, 1.67:1) | R10 |
 | channels between partitions | at most 40 um | 39.84 um each | R10 |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 1.814 ns (R08 1.968 ns), **open**; flat setup -0.118 ns, hold -0.081 ns (**open**) | R10, `scripts/flat_timing.sh` |
+| skew across the hierarchy | at most 0.8 ns | 1.408 ns between registers (R10 1.566 ns), **open**; flat setup +0.048 ns, hold +0.007 ns | R11, `scripts/flat_timing.sh` |
 | scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops; top 21 chains, the 10 flops of the specification's unscanned table outside them | R10, `scripts/dft/scan_shift.sh` |
 | bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20; top 99.89 % and 99.58 %, 28 of 30 and 16 of 20 | R10 |
 | gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R10 |
 
 ## State
 
-The partition `bpm_channel` is signed off: `signoff run
-signoff/bpm_channel.toml --record` ended `SIGNOFF PASS bpm_channel: 28
-passed` on its ECO variant. The top is not signed off (`SIGNOFF OPEN fireworm_bpm: 27 passed; open: slack, clocks, electrical`), so
-the design is not signed off, and release 1.0 has not been made. No
+The design is not signed off, and release 1.0 has not been made. The
+partition `bpm_channel` was last signed off on R10 (`SIGNOFF PASS
+bpm_channel: 28 passed`); R11's partition sign-off was cut off with drc
+still running. The top's R11 sign-off ended `SIGNOFF FAIL fireworm_bpm:
+25 passed; failed: routing, lvs, clocks; open: slack, electrical`, the
+clocks group only because its pending row no longer matched a miss. No
 `make signoff` has yet run whole from a clean checkout. The rows of
 `signoff/pending` hold back the top and the design: fireworm_bpm:slack,
-fireworm_bpm:electrical, fireworm_bpm:clocks, hierarchy_skew,
-flat_timing, orbit_power_ratio, idle_power_ratio and sram_enable_bench.
+fireworm_bpm:electrical, fireworm_bpm:routing, fireworm_bpm:lvs,
+hierarchy_skew, top_utilization, orbit_power_ratio, idle_power_ratio and
+sram_enable_bench.
 
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
 passes 12 of 12 runs on the current RTL.
 
-R10 fixed the top's stalled detailed routing (via stacks under the 14 um
-trunks limited to 10 columns), made the ECO stage run two rounds with
-estimated parasitics on the nets it changes, and tied a floating piece
-of the VSS rail at a channel mouth. The top's setup went from -1.050 ns
-on 84 endpoints (R08) to -0.069 ns on one, its slew misses from 120 to
-none, and its drc, lvs, IR drop, antenna and rtl checks pass.
-
-The top was built with the partition views of the first ECO round of
-R09. The partition's second ECO changed those views (most at
-`scan_out[2]`), so `make` redoes the top from its clock tree; the top's
-sign-off already reads the new views.
+R11 took the clock trees of both levels to `buf_8` cells, buffered far
+clock pins and balanced the top's sample-clock port registers (port skew
+0.514 to 0.458 ns, clock-pin slew 416 to 111 ps), and made the ECO
+buffer every input port that meets logic and size up drivers over their
+capacitance limit (8 pins over to 1). The top's sign-off still read the
+R10 partition views. Its rail strap at the first channel's mouth, which
+ties a Metal1 rail piece that no trunk reaches, shorted VDD to VSS.
 
 ## Layout of the repository
 
