@@ -3,7 +3,7 @@
 # ============================================================================
 
 SHELL      := /bin/bash
-NUM_CORES  ?= 8
+NUM_CORES  ?=
 SIGNOFF    := signoff run
 LEVELS     := bpm_channel fireworm_bpm
 
@@ -37,10 +37,10 @@ mutants:
 
 # ---------------------------------------------------------------- flow
 place-channel:
-	$(MAKE) -C flow bpm_channel-place NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow bpm_channel-place $(if $(NUM_CORES),NUM_CORES=$(NUM_CORES))
 
 place-top: place-channel
-	$(MAKE) -C flow fireworm_bpm-place NUM_CORES=$(NUM_CORES)
+	$(MAKE) -C flow fireworm_bpm-place $(if $(NUM_CORES),NUM_CORES=$(NUM_CORES))
 
 check-channel:
 	$(MAKE) -C flow bpm_channel-check

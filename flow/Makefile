@@ -5,15 +5,23 @@
 BUILD_DIR   ?= $(abspath $(CURDIR)/../build/flow)
 PROJECT_DIR := $(abspath $(CURDIR)/..)
 SCRIPTS     := $(CURDIR)/scripts
-NUM_CORES   ?= 8
-CPU_LIST    ?= 0-7
+# Each level runs on a fixed thread count and core set, so that a run
+# repeats exactly: the partition on 7 threads (cores 8 to 14), the top on
+# 8 (cores 0 to 7), side by side. NUM_CORES and CPU_LIST on the command
+# line override both.
+NUM_CORES   ?=
+CPU_LIST    ?=
+CORES_bpm_channel  ?= 7
+CPUS_bpm_channel   ?= 8-14
+CORES_fireworm_bpm ?= 8
+CPUS_fireworm_bpm  ?= 0-7
 
 # One ORFS call for level $(1) and targets $(2)
-orfs = cd $(BUILD_DIR) && taskset -c $(CPU_LIST) $(MAKE) --no-print-directory \
+orfs = cd $(BUILD_DIR) && taskset -c $(or $(CPU_LIST),$(CPUS_$(1))) $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(or $(NUM_CORES),$(CORES_$(1))) \
 	$(2)
 
 results = $(BUILD_DIR)/$(1)/results/ihp-sg13g2/$(1)/base

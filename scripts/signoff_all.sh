@@ -26,7 +26,7 @@ step() {
 }
 
 # ---------------------------------------------------------------- layouts
-step flow make -C flow all NUM_CORES="$cores"
+step flow make -C flow all ${NUM_CORES:+NUM_CORES="$NUM_CORES"}
 
 # ---------------------------------------------------------------- sign-off command, partition first
 step signoff_channel signoff run signoff/bpm_channel.toml -j "$cores"

@@ -36,8 +36,11 @@ export SIDE_MARGIN         = 40.0
 # 1,600 horizontal tracks across its middle, for the about 1,270 nets that
 # cross it (runs/r05_routing.rst). With the partitions sized for 54 % the
 # die grew east and north, and 275 um keeps it within the die-area goal of
-# 8,115,000 um2 (about 3,678 x 2,200 um).
-export STRIP_ROWS          = 275.0
+# 8,115,000 um2 (about 3,678 x 2,200 um). One row less (271.22 um) takes
+# the top from 47.99 % to about 48.4 % of its core outside the partitions
+# (R11 flow_check, target 52 % within 4 points) and keeps all but 0.7 % of
+# the strip's horizontal tracks.
+export STRIP_ROWS          = 271.22
 
 # ---------------------------------------------------------------- placement
 # Global placement may fill the rows above each top SRAM to 60 % of their

@@ -21,28 +21,52 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and it is the largest such pitch up to 120 um that lies on the
 # manufacturing grid. Over the partitions the trunks stop at the
 # partitions' own TopMetal1.
+#
+# Pitch and offset come from the placed partitions, not from CHANNEL_WIDTH:
+# macros_top.tcl floors the channel to the site grid (39.84 um), and trunks
+# spaced from 40 um drifted off the channels, so that in R10 and R11 one
+# Metal1 rail piece at a channel mouth met no trunk and floated (PSM-0069).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set partition_x {}
 set partition_width 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     set partition_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    lappend partition_x [[$inst getBBox] xMin]
+  }
+}
+set partition_x [lsort -integer $partition_x]
+if {[llength $partition_x] < 2} {
+  error "pdn_top: expected the four partitions placed, found [llength $partition_x]"
+}
+set partition_pitch [expr {[lindex $partition_x 1] - [lindex $partition_x 0]}]
+for {set i 2} {$i < [llength $partition_x]} {incr i} {
+  if {[lindex $partition_x $i] - [lindex $partition_x [expr {$i - 1}]] != $partition_pitch} {
+    error "pdn_top: the partitions do not stand at one pitch"
   }
 }
 # The top-level analysis sees each partition as one terminal, so the
 # trunks carry the strip's current from the north taps alone. Pairs of
 # 8 um left the strip at 1.67 % of static drop (runs/r08_strip_bands.rst);
-# pairs of 14 um take 32 of every channel's 40 um.
-set channel $::env(CHANNEL_WIDTH)
+# pairs of 14 um take 32 of every channel's 39.84 um.
 set trunk_width   14.0
 set trunk_spacing 4.0
-set partition_pitch [expr {round(($partition_width + $channel) * 1000)}]
+set channel [expr {double($partition_pitch) / $dbu - $partition_width}]
+set partition_pitch [expr {round(double($partition_pitch) / $dbu * 1000)}]
 set divisor [expr {int(ceil($partition_pitch / 120000.0))}]
 while {($partition_pitch % ($divisor * 5)) != 0} {
   incr divisor
 }
 set trunk_pitch [expr {$partition_pitch / $divisor / 1000.0}]
-set trunk_offset  [expr {($channel - 2 * $trunk_width - $trunk_spacing) / 2.0}]
+# A pair centred in the first channel, counted from the core's west edge
+# and brought back within one trunk pitch of it.
+set first_channel [expr {double([lindex $partition_x 0] - [$core xMin]) / $dbu + $partition_width}]
+set trunk_offset [expr {$first_channel + ($channel - 2 * $trunk_width - $trunk_spacing) / 2.0}]
+set trunk_offset [expr {fmod($trunk_offset, $trunk_pitch)}]
+set trunk_offset [expr {round($trunk_offset * 200) / 200.0}]
+puts [format "pdn_top: channel %.2f um, trunk pitch %.3f um, offset %.3f um" $channel $trunk_pitch $trunk_offset]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
@@ -53,7 +77,6 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 5.0 -pitch 100.0
 
 # Metal5 straps cross the strip only, midway between two rails as in the
 # partition, so that the rails keep their via stacks to TopMetal1.
-set core [$block getCoreArea]
 set strip_top [$core yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
