@@ -23,9 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partitions' own TopMetal1.
 #
 # Pitch and offset come from the placed partitions, not from CHANNEL_WIDTH:
-# macros_top.tcl floors the channel to the site grid (39.84 um), and trunks
-# spaced from 40 um drifted off the channels, so that in R10 and R11 one
-# Metal1 rail piece at a channel mouth met no trunk and floated (PSM-0069).
+# macros_top.tcl floors the channel to the site grid (39.84 um). Up to R11
+# the offset was taken to a trunk's edge where pdngen reads its centre
+# line, so each pair stood 7 um west of its channel's middle and its VSS
+# trunk ran 3 um over the partition's edge; in R10 and R11 a Metal1 rail
+# piece at a channel mouth was left without a trunk and floated (PSM-0069).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -61,9 +63,11 @@ while {($partition_pitch % ($divisor * 5)) != 0} {
 }
 set trunk_pitch [expr {$partition_pitch / $divisor / 1000.0}]
 # A pair centred in the first channel, counted from the core's west edge
-# and brought back within one trunk pitch of it.
+# and brought back within one trunk pitch of it. pdngen takes the offset
+# to the first stripe's centre line: an offset to its edge had left every
+# pair 7 um west of the middle, its VSS trunk 3 um over the partition.
 set first_channel [expr {double([lindex $partition_x 0] - [$core xMin]) / $dbu + $partition_width}]
-set trunk_offset [expr {$first_channel + ($channel - 2 * $trunk_width - $trunk_spacing) / 2.0}]
+set trunk_offset [expr {$first_channel + ($channel - 2 * $trunk_width - $trunk_spacing) / 2.0 + $trunk_width / 2.0}]
 set trunk_offset [expr {fmod($trunk_offset, $trunk_pitch)}]
 set trunk_offset [expr {round($trunk_offset * 200) / 200.0}]
 puts [format "pdn_top: channel %.2f um, trunk pitch %.3f um, offset %.3f um" $channel $trunk_pitch $trunk_offset]
