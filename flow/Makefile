@@ -33,12 +33,28 @@ eco_run     = $(call orfs,$(1),FLOW_VARIANT=eco run RUN_SCRIPT=$(SCRIPTS)/$(2).t
 LEVELS = bpm_channel fireworm_bpm
 STAGES = synth floorplan place cts grt route final
 
-.PHONY: all ci rtl-copy views-copy bpm_channel-abstract \
+.PHONY: all channel-all top-all ci rtl-copy views-copy bpm_channel-abstract \
 	$(foreach level,$(LEVELS),$(foreach stage,$(STAGES) gp gds check grt-trial report elapsed clean eco,$(level)-$(stage)))
 
-all: bpm_channel-gds
-	$(MAKE) bpm_channel-eco
-	$(MAKE) bpm_channel-abstract
+all: channel-all
+	$(MAKE) top-all
+
+# The partition to its final views. Once it is placed, the top is
+# synthesized, floorplanned and placed beside it on its own cores, from
+# the placed partition's port list and LEF. The top's floorplan follows
+# the LEF's content and its clock tree the timing views' content (stage
+# inputs below), so a top stage that read an early view is redone when
+# the final view differs.
+channel-all:
+	$(MAKE) bpm_channel-place
+	$(MAKE) fireworm_bpm-place > $(BUILD_DIR)/top_early.log 2>&1 & early=$$!; \
+	  $(MAKE) bpm_channel-gds && $(MAKE) bpm_channel-eco && $(MAKE) bpm_channel-abstract; \
+	  channel=$$?; wait $$early; top=$$?; \
+	  echo "channel-all: partition exit $$channel, early top placement exit $$top (log $(BUILD_DIR)/top_early.log)"; \
+	  [ $$channel -eq 0 ] && [ $$top -eq 0 ]
+
+# The top from the final partition views to its ECO variant
+top-all:
 	$(MAKE) fireworm_bpm-gds
 	$(MAKE) fireworm_bpm-eco
 

@@ -25,23 +25,35 @@ step() {
     grep -h -E '^(SIGNOFF|FIGURE|scan:|xprop:)' "$logs/$name.log" | sed 's/^/    /' || true
 }
 
-# ---------------------------------------------------------------- layouts
-step flow make -C flow all ${NUM_CORES:+NUM_CORES="$NUM_CORES"}
+# ---------------------------------------------------------------- layouts and sign-off
+# The partition first (the top is placed beside it, flow/Makefile
+# channel-all). The partition's sign-off and own checks then run on its
+# cores (8 to 14) while the top is built from its clock tree on 0 to 7.
+# The final results are the ECO variants.
+channel_dir=build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/eco
+top_dir=build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/eco
 
-# ---------------------------------------------------------------- sign-off command, partition first
-step signoff_channel signoff run signoff/bpm_channel.toml -j "$cores"
+step flow_channel make -C flow channel-all ${NUM_CORES:+NUM_CORES="$NUM_CORES"}
+
+channel_checks() {
+    step signoff_channel taskset -c 8-14 signoff run signoff/bpm_channel.toml -j 7
+    step scan_channel taskset -c 8-14 scripts/dft/scan_shift.sh bpm_channel 6_final "$channel_dir/6_final.odb"
+    step gates_channel taskset -c 8-14 scripts/dft/gate_check.sh bpm_channel "$channel_dir/6_final.odb"
+    step floorplan_channel make -C flow bpm_channel-check STAGE=6_final FLOW_VARIANT=eco
+}
+channel_checks >"$logs/channel_checks.out" 2>&1 &
+channel_pid=$!
+
+step flow_top make -C flow top-all ${NUM_CORES:+NUM_CORES="$NUM_CORES"}
+wait "$channel_pid"
+cat "$logs/channel_checks.out"
+
 step signoff_top signoff run signoff/fireworm_bpm.toml -j "$cores"
 
 # ---------------------------------------------------------------- project checks
-# The final results are the ECO variants
-channel_dir=build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/eco
-top_dir=build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/eco
-step scan_channel scripts/dft/scan_shift.sh bpm_channel 6_final "$channel_dir/6_final.odb"
 step scan_top scripts/dft/scan_shift.sh fireworm_bpm 6_final "$top_dir/6_final.odb" "$channel_dir/6_final.odb"
 step xprop scripts/dft/xprop.sh
-step gates_channel scripts/dft/gate_check.sh bpm_channel "$channel_dir/6_final.odb"
 step gates_top scripts/dft/gate_check.sh fireworm_bpm "$top_dir/6_final.odb"
-step floorplan_channel make -C flow bpm_channel-check STAGE=6_final FLOW_VARIANT=eco
 step floorplan_top make -C flow fireworm_bpm-check STAGE=6_final FLOW_VARIANT=eco
 step flat_timing scripts/flat_timing.sh --strict --channel "$channel_dir" --top "$top_dir"
 channel_final=$channel_dir/6_final.v
