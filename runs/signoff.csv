@@ -2,18 +2,18 @@ name,figure,value
 bpm_channel,bench_cycles_per_position,98
 bpm_channel,bench_marker_to_switch_cycles,3
 bpm_channel,bench_position_latency_cycles,183
-bpm_channel,cell_area_um2,460311
+bpm_channel,cell_area_um2,441449
 bpm_channel,core_area_um2,1.393e+06
 bpm_channel,die_area_um2,1.43127e+06
 bpm_channel,excepted_endpoints,0
 bpm_channel,exceptions,4
-bpm_channel,hold_slack_ns,0.035357
+bpm_channel,hold_slack_ns,0.049272
 bpm_channel,period_ns,8.5
-bpm_channel,power_mw,12.1167
-bpm_channel,setup_slack_ns,0.093368
+bpm_channel,power_mw,10.2602
+bpm_channel,setup_slack_ns,0.138154
 bpm_channel,synth_cells,21795
 bpm_channel,timed_endpoints,14904
-bpm_channel,wire_length_um,1.60935e+06
+bpm_channel,wire_length_um,1.60685e+06
 fireworm_bpm,bench_cycles_per_position,98
 fireworm_bpm,bench_marker_to_switch_cycles,3
 fireworm_bpm,bench_position_latency_cycles,183
