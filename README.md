@@ -17,26 +17,25 @@ The table below holds each target of the specification against the
 figure measured on this repository's design. Figures from synthesized or
 placed netlists at the typical corner, or with ideal clocks, are
 estimates, and say so. Runs are recorded in `runs/`, bench runs are named
-by their plusargs. The figures come from R11 (`runs/r11_clock_eco.rst`):
-the partition rebuilt from its clock tree with `buf_8` trees and its ECO
-stage (scripts of commit `f4cf25d`), and the top rebuilt from its
-placement with the clock-leaf steps and the new ECO steps, still with a
-`buf_16` tree and against the R10 partition views (commit `39a9ddc`, its
-ECO's second round with `f4cf25d`).
+by their plusargs. The partition's figures come from R12
+(`runs/r12_rebuild.rst`), both levels rebuilt by `make` from the
+committed scripts; the top's from R11 (`runs/r11_clock_eco.rst`), built
+against the R10 partition views with a `buf_16` tree, until R12's top
+has its sign-off.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.093 ns setup, +0.035 ns hold (sign-off, R10; R11's ECO stage read +0.138 and +0.050 ns on its own extraction); top -0.029 ns setup on 1 of 13,624 endpoints (**open**), hold +0.048 ns; sign-off | R10, R11 |
-| DRC, LVS, antennas | clean | partition clean (R10); top: one VDD-to-VSS short at the ECO's rail strap in drc and lvs (**open**), antennas pass (drc with the partitions and SRAMs as checked black boxes) | R10, R11 |
-| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.078 % (R10), top 1.204 % VSS and 1.039 % VDD at the workload (R11); summed and scaled to 1.25 x full load 1.64 % (VSS) on R10, margin 0.36 %; not summed on R11 | R10, R11 |
-| partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.22 ns mean, 0.53 ns skew (sign-off; R08 2.50 to 2.98 ns) | R10 |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.029 ns setup on 1 of 13,624 endpoints (**open**), hold +0.048 ns (sign-off, R11) | R12, R11 |
+| DRC, LVS, antennas | clean | partition clean (R12); top: one VDD-to-VSS short at the ECO's rail strap in drc and lvs (**open**), antennas pass (drc with the partitions and SRAMs as checked black boxes) (R11) | R12, R11 |
+| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 1.204 % VSS and 1.039 % VDD at the workload (R11); summed and scaled to 1.25 x full load 1.64 % (VSS) on R10, margin 0.36 %; not summed since | R12, R11, R10 |
+| partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
 | last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
 | idle power | at most 15 % of full load (cells) | 18.0 % (estimate, final netlists with extracted parasitics; R10 17.5 %, R08 25.5 %), **open** | R11, `doc/power.rst` |
 | orbit-only power | at most 75 % of full load | 85.4 % (estimate, as above; R10 84.0 %), **open** | R11, `doc/power.rst` |
 | flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels); every root gate's enable from a register | R10, R11 |
-| utilization per level | 52 % within 4 points | partition 53.2 %, top 47.99 % (**open**) (`flow_check`) | R11 |
+| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 47.99 % (**open**, R11) (`flow_check`) | R12, R11 |
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.2 x 2,203.7 um (8,105,802 um2, 1.67:1) | R10 |
 | channels between partitions | at most 40 um | 39.84 um each | R10 |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
@@ -48,11 +47,12 @@ ECO's second round with `f4cf25d`).
 ## State
 
 The design is not signed off, and release 1.0 has not been made. The
-partition `bpm_channel` was last signed off on R10 (`SIGNOFF PASS
-bpm_channel: 28 passed`); R11's partition sign-off was cut off with drc
-still running. The top's R11 sign-off ended `SIGNOFF FAIL fireworm_bpm:
-25 passed; failed: routing, lvs, clocks; open: slack, electrical`, the
-clocks group only because its pending row no longer matched a miss. No
+partition `bpm_channel` is signed off on R12, rebuilt by `make` from the
+committed scripts (`SIGNOFF PASS bpm_channel: 28 passed`,
+`runs/r12_rebuild.rst`). The top's last sign-off, R11, ended `SIGNOFF
+FAIL fireworm_bpm: 25 passed; failed: routing, lvs, clocks; open: slack,
+electrical`, the clocks group only because its pending row no longer
+matched a miss. No
 `make signoff` has yet run whole from a clean checkout. The rows of
 `signoff/pending` hold back the top and the design: fireworm_bpm:slack,
 fireworm_bpm:electrical, fireworm_bpm:routing, fireworm_bpm:lvs,
