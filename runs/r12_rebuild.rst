@@ -93,4 +93,44 @@ The layout is R11's (``runs/img/bpm_channel_r11_route.png``).
 3. Top
 ======
 
+The top's early placement beside the partition (section 1) was redone:
+the partition's final LEF differs from the placed partition's in the
+extent of its layer obstructions (``RECT 7.58 0 856.9 1648.71`` placed,
+``7.535 0 862.225 1648.71`` routed), so the floorplan's inputs changed
+and the top went back to its floorplan once the partition's views were
+final.
+
+.. table:: R12 top stages (flow's own figures, slow corner)
+
+   ===============  ==================================================
+   stage            result
+   ===============  ==================================================
+   floorplan        die 3,678.24 x 2,199.96 um, strip 480.06 um;
+                    trunk pitch 113.04 um, offset 11.40 um
+   placement        utilization 41.3 % (``flow_check`` at 3_place)
+   tree             240 delay buffers (``buf_8``), 150 far-pin buffers,
+                    4 port-balance buffers; port registers' mean clock
+                    arrival 4.476 ns, spread -0.241 to +0.356 ns;
+                    setup -0.05 ns, hold +0.05 ns after repair
+                    (placement estimate), 41 minutes
+   global route     no overflow; repair to -0.609 ns setup and -0.074
+                    ns hold (global-route estimate); 478 buffers; 21
+                    minutes
+   detailed route   19,825, 3,434, 2,917, 52, 0 markers; antenna rounds
+                    of 39 and 9 nets routed clean; 45 minutes
+   ECO, before      setup -0.841 ns, hold -0.155 ns (scaled extraction)
+   ECO, round 1     463 cells inserted (106 hold buffers), 63 resized,
+                    6 port buffers (``scan_in[16]``, ``[17]``, ``[20]``,
+                    ``scan_out[17]`` to ``[19]``), 15 port buffers
+                    sized up for capacitance, 932 nets rerouted, no rail
+                    piece to tie (``rail_repair: 0 rail pieces tied``);
+                    extraction after it: setup -0.515 ns (TNS -2.01),
+                    slow hold -0.057 ns, fast hold +0.033 ns
+   ===============  ==================================================
+
+The far-pin step placed 150 buffers, against 64 in R11's ``buf_16``
+tree, which had no buffer beside the driver yet. Before the ECO the routed top broke the slew limit on 99 pins and the
+capacitance limit on 147, which the repair at global routing had passed
+on its estimate.
+
 TOP_RESULTS
