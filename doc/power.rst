@@ -113,6 +113,27 @@ netlists with the bench of R08.
 3. Mode powers
 ==============
 
+On the final databases of R12 (both ECO variants, rebuilt by ``make``,
+``runs/r12_rebuild.rst``: both levels with ``buf_8`` clock trees)
+``mode_power.sh --work build/power_r12`` gave the figures below, with
+extracted parasitics.
+
+.. table:: Mode powers on the R12 databases (estimate, typical corner)
+
+   ==========  ==========  ===============  ==========  ==========
+   mode        total       standard cells   SRAM        SRAM share
+   ==========  ==========  ===============  ==========  ==========
+   full load   61.23 mW    60.32 mW         0.91 mW     1.49 %
+   orbit-only  52.51 mW    52.50 mW         0.01 mW     0.02 %
+   idle        9.60 mW     9.59 mW          0.01 mW     0.14 %
+   ==========  ==========  ===============  ==========  ==========
+
+Idle is 15.9 % of full load in standard cells (target 15 %) and
+orbit-only 85.8 % (target 75 %), both missed; 97.8 % of 18,621 flops are
+behind a clock gate. In idle the top's own cells take 4.89 mW, 4.42 mW
+of it clock ahead of the root gates, and the partition's own cells 2.25
+mW, 2.08 mW of it clock. The R11 figures follow for comparison.
+
 On the final databases of R11 (both ECO variants, ``runs/r11_clock_eco.rst``:
 the partition with its ``buf_8`` clock tree, the top still with R10's
 ``buf_16`` tree) ``mode_power.sh --work build/power_r11`` gave the figures

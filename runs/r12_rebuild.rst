@@ -36,7 +36,7 @@ changes the top only:
   stack with either script (68 pieces a net); the floating piece of R10
   and R11 was found by the ECO's ``rail_repair.tcl`` after routing.
 - ``STRIP_ROWS`` 275 to 271.22 um, one row less: die 3,678.24 x 2,199.96
-  um (8,091,900 um2), strip 480.06 um, for the top's utilization (R11
+  um (8,091,981 um2), strip 480.06 um, for the top's utilization (R11
   47.99 % against at least 48 %).
 - ``make all`` places the top beside the partition's tree, routing and
   ECO, and ``make signoff`` runs the partition's sign-off on its own
@@ -133,4 +133,102 @@ tree, which had no buffer beside the driver yet. Before the ECO the routed top b
 capacitance limit on 147, which the repair at global routing had passed
 on its estimate.
 
-TOP_RESULTS
+The ECO's second round inserted 116 cells (53 hold buffers) and
+rerouted 245 nets; its extraction read setup -0.284 ns (TNS -1.995) and
+hold +0.040 ns at slow, +0.050 ns at fast.
+
+4. Top sign-off and checks (partial at landing)
+===============================================
+
+``taskset -c 0-7 signoff run signoff/fireworm_bpm.toml --record -v -j 8``
+on the top's ECO variant was still running (drc, lvs, routing, ir,
+power, mutants, gatesim and rtl not ended) when this record was
+written. The groups that had ended:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 251 s
+           fail pending/*: nothing fails under the pending row fireworm_bpm:electrical: remove the row
+   OPEN  slack        41 of 42 items passed, 256 s
+           fail setup/func/slow_1p08V_125C: -0.2843 ns (at least 0), u_magnitude/k[0]$_DFFE_PN0P_/Q to u_magnitude/mag[20]$_DFF_P_/D; 11 of 13628 endpoints miss, by 1.995 ns in all
+           pass hold/func/slow_1p08V_125C: 0.039857 ns (at least 0), u_chan1/cap_data[51] to g_port[1].u_port_regs/cap_data_q[19]$_DFF_P_/D
+   FAIL  clocks       14 of 16 items passed, 417 s
+           fail slew/func/typ_1p20V_25C: 158.18 ps (at most 150), g_port[2].u_port_regs/acc_sel[1]$_DFF_PN0_/CLK; 3 of 6173 pins over
+           pass port_skew/func/slow_1p08V_125C/adc_clk: 0.49276 ns (at most 0.5), ... mean 4.082; 0 of 147 port registers over
+
+and PASS for lock, design, size, structure, bench, antenna, placement,
+grid, parasitics, crossings, corners, equiv, coverage, macros,
+constrained, exceptions and sdc. Electrical passes outright now (worst
+capacitance 288 fF at slow against 300, worst slew 2.495 ns against
+2.507, fanout at 8), so its pending row is removed.
+
+.. table:: Top, R11a against R12 (sign-off unless named)
+
+   ============================  ======================  ======================
+   figure                        R11a                    R12
+   ============================  ======================  ======================
+   setup slack, slow             -0.029 ns, 1 endpoint   -0.284 ns, 11 endpoints
+   hold slack, slow / fast       +0.048 ns (fast)        +0.040 ns (slow)
+   capacitance over the limit    1 pin, 300.8 fF         none (288 fF worst)
+   port-register skew, slow      0.458 ns                0.493 ns
+   clock-pin slew, typical       111 ps                  158 ps (3 pins over)
+   rail pieces tied by the ECO   1 (shorted)             0
+   flat setup / hold             +0.048 / +0.007 ns      -0.286 / -0.212 ns
+   hierarchy skew (registers)    1.408 ns                1.858 ns
+   ============================  ======================  ======================
+
+The project's checks on the R12 top: ``scripts/flat_timing.sh`` (both
+ECO variants) setup -0.286 ns, hold -0.212 ns, skew across the hierarchy
+1.858 ns (clock-gate enables 2.081 ns), register latency spread 1.594 ns
+at slow; ``scripts/dft/scan_shift.sh fireworm_bpm 6_final`` 21 chains
+pass, the 10 listed flops outside them; ``scripts/dft/gate_check.sh``
+5,825 of 6,173 top flops gated (94.4 %), no violation.
+
+R12's top differs from R11a in its tree (``buf_8`` with the buffer
+beside the driver, against ``buf_16``), in the partition views it was
+built against (R12's, against R10's) and in its floorplan (centred
+trunks, one strip row less). Its clock-related figures are worse: 150
+far-pin buffers, three clock pins over the slew limit, a larger skew
+across the hierarchy, and a setup miss on the top's own magnitude path.
+Which change moved them was not separated in this run. The partition's
+``buf_8`` tree stays (it signs off and saves 1.86 mW); a top run with a
+buffer list of its own (``buf_16``) on R12's floorplan is the next
+comparison.
+
+``make -C flow fireworm_bpm-check STAGE=6_final FLOW_VARIANT=eco``:
+utilization 46.6 %, one failure against 52 % within 4 points (R11
+47.99 % with one strip row more); die, channels, clock gates and scan
+chains pass, and its connectivity step reads ``[INFO PSM-0040] All
+shapes on net VSS are connected``. The routing group of the top's
+sign-off passes its items with 0 shorts (R11: the VDD-to-VSS short at
+the rail strap), so its pending row is removed.
+
+The picture step (``make -C flow fireworm_bpm-report STAGE=6_final
+FLOW_VARIANT=eco``) stopped in ``report_run.tcl`` at its synthesis
+statistics, which the ECO variant's reports folder does not hold; no R12
+top picture was made.
+
+5. Mode powers
+==============
+
+``scripts/power/mode_power.sh --work build/power_r12`` on both ECO
+netlists with their extracted parasitics, typical corner (estimates),
+794 s:
+
+.. table:: Mode powers, R11 against R12 (estimate, typical corner)
+
+   ======================  ==========  ==========
+   figure                  R11         R12
+   ======================  ==========  ==========
+   full load               65.73 mW    61.23 mW
+   full load, cells        64.82 mW    60.32 mW
+   orbit-only              56.16 mW    52.51 mW
+   orbit-only share        85.4 %      85.8 %
+   idle, standard cells    11.68 mW    9.59 mW
+   idle share of cells     18.0 %      15.9 %
+   flops behind a gate     97.8 %      97.8 %
+   ======================  ==========  ==========
+
+In idle the top's own cells take 4.89 mW, 4.42 mW of it clock; the
+partition's own cells 2.25 mW, 2.08 mW of it clock. Idle misses its 15 %
+by 0.9 points and orbit-only its 75 % by 10.8.

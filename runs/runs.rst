@@ -38,6 +38,7 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R11  bpm_channel     ECO            +0.138      0.000       +0.050      0         0      —             f4cf25d
    R11  fireworm_bpm    ECO            -0.029      -0.029      +0.048      0         1      780,448       f4cf25d
    R12  bpm_channel     ECO            +0.138      0.000       +0.049      0         0      441,449       5233896
+   R12  fireworm_bpm    ECO            -0.284      -1.995      +0.040      0         —      —             5233896
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -66,4 +67,5 @@ replaced, and its report was lost with the build folder. The R11 top row
 gives sign-off's slack on its ECO variant; its one DRC marker is a
 VDD-to-VSS short at the rail strap (``runs/r11_clock_eco.rst``).
 The R12 rows give sign-off's slack on the ECO variants of both levels,
-rebuilt by ``make`` (``runs/r12_rebuild.rst``).
+rebuilt by ``make`` (``runs/r12_rebuild.rst``); the top's DRC and area
+were not read before landing.

@@ -17,29 +17,29 @@ The table below holds each target of the specification against the
 figure measured on this repository's design. Figures from synthesized or
 placed netlists at the typical corner, or with ideal clocks, are
 estimates, and say so. Runs are recorded in `runs/`, bench runs are named
-by their plusargs. The partition's figures come from R12
-(`runs/r12_rebuild.rst`), both levels rebuilt by `make` from the
-committed scripts; the top's from R11 (`runs/r11_clock_eco.rst`), built
-against the R10 partition views with a `buf_16` tree, until R12's top
-has its sign-off.
+by their plusargs. The figures come from R12 (`runs/r12_rebuild.rst`),
+both levels rebuilt by `make` from the committed scripts, where its
+top's sign-off had ended the group; other top figures come from R11
+(`runs/r11_clock_eco.rst`), built against the R10 partition views with a
+`buf_16` tree, and name it.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.029 ns setup on 1 of 13,624 endpoints (**open**), hold +0.048 ns (sign-off, R11) | R12, R11 |
-| DRC, LVS, antennas | clean | partition clean (R12); top: one VDD-to-VSS short at the ECO's rail strap in drc and lvs (**open**), antennas pass (drc with the partitions and SRAMs as checked black boxes) (R11) | R12, R11 |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.284 ns setup on 11 of 13,628 endpoints (**open**), hold +0.040 ns (sign-off groups of R12 ended at landing; R11 -0.029 ns on 1) | R12 |
+| DRC, LVS, antennas | clean | partition clean (R12); top: routing 0 shorts and antennas pass (R12), drc and lvs of R12 not ended at landing; R11 had one VDD-to-VSS short at the ECO's rail strap | R12, R11 |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 1.204 % VSS and 1.039 % VDD at the workload (R11); summed and scaled to 1.25 x full load 1.64 % (VSS) on R10, margin 0.36 %; not summed since | R12, R11, R10 |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
 | last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
-| idle power | at most 15 % of full load (cells) | 18.0 % (estimate, final netlists with extracted parasitics; R10 17.5 %, R08 25.5 %), **open** | R11, `doc/power.rst` |
-| orbit-only power | at most 75 % of full load | 85.4 % (estimate, as above; R10 84.0 %), **open** | R11, `doc/power.rst` |
-| flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels); every root gate's enable from a register | R10, R11 |
-| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 47.99 % (**open**, R11) (`flow_check`) | R12, R11 |
-| die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.2 x 2,203.7 um (8,105,802 um2, 1.67:1) | R10 |
-| channels between partitions | at most 40 um | 39.84 um each | R10 |
+| idle power | at most 15 % of full load (cells) | 15.9 % (estimate, final netlists with extracted parasitics; R11 18.0 %, R08 25.5 %), **open** | R12, `doc/power.rst` |
+| orbit-only power | at most 75 % of full load | 85.8 % (estimate, as above; R11 85.4 %), **open** | R12, `doc/power.rst` |
+| flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12 |
+| utilization per level | 52 % within 4 points | partition 53.2 %, top 46.6 % (**open**; R11 47.99 %) (`flow_check`) | R12 |
+| die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,199.96 um (8,091,981 um2, 1.67:1) | R12 |
+| channels between partitions | at most 40 um | 39.84 um each | R12 |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 1.408 ns between registers (R10 1.566 ns), **open**; flat setup +0.048 ns, hold +0.007 ns | R11, `scripts/flat_timing.sh` |
+| skew across the hierarchy | at most 0.8 ns | 1.858 ns between registers (R11 1.408 ns), **open**; flat setup -0.286 ns, hold -0.212 ns (**open**) | R12, `scripts/flat_timing.sh` |
 | scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops; top 21 chains, the 10 flops of the specification's unscanned table outside them | R10, `scripts/dft/scan_shift.sh` |
 | bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20; top 99.89 % and 99.58 %, 28 of 30 and 16 of 20 | R10 |
 | gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R10 |
@@ -49,15 +49,17 @@ has its sign-off.
 The design is not signed off, and release 1.0 has not been made. The
 partition `bpm_channel` is signed off on R12, rebuilt by `make` from the
 committed scripts (`SIGNOFF PASS bpm_channel: 28 passed`,
-`runs/r12_rebuild.rst`). The top's last sign-off, R11, ended `SIGNOFF
-FAIL fireworm_bpm: 25 passed; failed: routing, lvs, clocks; open: slack,
-electrical`, the clocks group only because its pending row no longer
-matched a miss. No
+`runs/r12_rebuild.rst`). The top's R12 sign-off had
+not ended at landing: of its groups that had, slack is open (setup
+-0.284 ns on 11 endpoints), clocks fails (3 clock pins at 158 ps against
+150 ps at typical), and electrical and routing pass. R11's ended `SIGNOFF FAIL
+fireworm_bpm: 25 passed; failed: routing, lvs, clocks; open: slack,
+electrical`. No
 `make signoff` has yet run whole from a clean checkout. The rows of
 `signoff/pending` hold back the top and the design: fireworm_bpm:slack,
-fireworm_bpm:electrical, fireworm_bpm:routing, fireworm_bpm:lvs,
-hierarchy_skew, top_utilization, orbit_power_ratio, idle_power_ratio and
-sram_enable_bench.
+fireworm_bpm:clocks, fireworm_bpm:lvs,
+hierarchy_skew, flat_timing, top_utilization, orbit_power_ratio,
+idle_power_ratio and sram_enable_bench.
 
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
@@ -70,6 +72,13 @@ buffer every input port that meets logic and size up drivers over their
 capacitance limit (8 pins over to 1). The top's sign-off still read the
 R10 partition views. Its rail strap at the first channel's mouth, which
 ties a Metal1 rail piece that no trunk reaches, shorted VDD to VSS.
+
+R12 rebuilt both levels by `make` after the build folder was lost. The
+top's TopMetal1 trunk pairs now stand centred in the channels (pdngen
+reads the offset at a stripe's centre line; they stood 7 um west), and
+its ECO found no floating rail piece to tie. The partition repeated R11
+exactly and signed off. The top, now also with a `buf_8` tree, reads
+worse clock-related figures than R11 (`runs/r12_rebuild.rst`).
 
 ## Layout of the repository
 
