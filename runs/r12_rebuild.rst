@@ -158,7 +158,20 @@ written. The groups that had ended:
 
 and PASS for lock, design, size, structure, bench, antenna, placement,
 grid, parasitics, crossings, corners, equiv, coverage, macros,
-constrained, exceptions and sdc. Electrical passes outright now (worst
+constrained, exceptions, sdc, gatesim (24 of 24), power and ir:
+
+.. code-block:: text
+
+   pass total: 57.76 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   pass drop/VSS: 0.80533 % (at most 1.4), 9.66 mV at delaybuf_234_adc_clk (1084.76, 26.762)
+   pass drop/VDD: 1.0537 % (at most 1.4), 12.6 mV at delaybuf_239_adc_clk (1081.4, 23.132)
+
+The worst drop points are still delay buffers of the top's tree ahead of
+the root gates in the strip (R11: 1.204 % on VSS). Summed with the
+partition's 0.067 % and scaled to 1.25 times full load by hand from these
+two lines, the VDD drop is (1.054 + 0.067) x 1.25 = 1.40 % against 2 %;
+``scripts/power/grid_margin.py`` was not run, since it reads the top's
+report, which the unfinished run had not written. Electrical passes outright now (worst
 capacitance 288 fF at slow against 300, worst slew 2.495 ns against
 2.507, fanout at 8), so its pending row is removed.
 
