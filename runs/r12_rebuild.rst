@@ -214,7 +214,9 @@ utilization 46.6 %, one failure against 52 % within 4 points (R11
 chains pass, and its connectivity step reads ``[INFO PSM-0040] All
 shapes on net VSS are connected``. The routing group of the top's
 sign-off passes its items with 0 shorts (R11: the VDD-to-VSS short at
-the rail strap), so its pending row is removed.
+the rail strap), and so does its lvs group (``FAIL  lvs  11 of 12 items
+passed``, the one failure being its stale pending row), so both pending
+rows are removed. Its drc group had not ended at landing.
 
 The picture step (``make -C flow fireworm_bpm-report STAGE=6_final
 FLOW_VARIANT=eco``) stopped in ``report_run.tcl`` at its synthesis

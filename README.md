@@ -26,7 +26,7 @@ top's sign-off had ended the group; other top figures come from R11
 | target | goal | measured | run, commit |
 |---|---|---|---|
 | setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.284 ns setup on 11 of 13,628 endpoints (**open**), hold +0.040 ns (sign-off groups of R12 ended at landing; R11 -0.029 ns on 1) | R12 |
-| DRC, LVS, antennas | clean | partition clean (R12); top: routing 0 shorts and antennas pass (R12), drc and lvs of R12 not ended at landing; R11 had one VDD-to-VSS short at the ECO's rail strap | R12, R11 |
+| DRC, LVS, antennas | clean | partition clean (R12); top: routing and lvs 0 shorts, antennas pass (R12), drc of R12 not ended at landing; R11 had one VDD-to-VSS short at the ECO's rail strap | R12, R11 |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 %, top 1.054 % VDD and 0.805 % VSS at the workload (sign-off); summed and scaled to 1.25 x full load 1.40 % (VDD, by hand from the two figures) | R12 |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
@@ -52,13 +52,13 @@ committed scripts (`SIGNOFF PASS bpm_channel: 28 passed`,
 `runs/r12_rebuild.rst`). The top's R12 sign-off had
 not ended at landing: of its groups that had, slack is open (setup
 -0.284 ns on 11 endpoints), clocks fails (3 clock pins at 158 ps against
-150 ps at typical), and electrical, routing, power (57.76 mW) and ir
-pass. R11's ended `SIGNOFF FAIL
+150 ps at typical), and electrical, routing, lvs, power (57.76 mW) and
+ir pass; drc had not ended. R11's ended `SIGNOFF FAIL
 fireworm_bpm: 25 passed; failed: routing, lvs, clocks; open: slack,
 electrical`. No
 `make signoff` has yet run whole from a clean checkout. The rows of
 `signoff/pending` hold back the top and the design: fireworm_bpm:slack,
-fireworm_bpm:clocks, fireworm_bpm:lvs,
+fireworm_bpm:clocks,
 hierarchy_skew, flat_timing, top_utilization, orbit_power_ratio,
 idle_power_ratio and sram_enable_bench.
 
