@@ -7,14 +7,15 @@ PROJECT_DIR := $(abspath $(CURDIR)/..)
 SCRIPTS     := $(CURDIR)/scripts
 # Each level runs on a fixed thread count and core set, so that a run
 # repeats exactly: the partition on 7 threads (cores 8 to 14), the top on
-# 8 (cores 0 to 7), side by side. NUM_CORES and CPU_LIST on the command
-# line override both.
+# 7 (cores 0 to 6), side by side, so that two top runs of 7 threads fit
+# beside each other too. NUM_CORES and CPU_LIST on the command line
+# override both.
 NUM_CORES   ?=
 CPU_LIST    ?=
 CORES_bpm_channel  ?= 7
 CPUS_bpm_channel   ?= 8-14
-CORES_fireworm_bpm ?= 8
-CPUS_fireworm_bpm  ?= 0-7
+CORES_fireworm_bpm ?= 7
+CPUS_fireworm_bpm  ?= 0-6
 
 # One ORFS call for level $(1) and targets $(2)
 orfs = cd $(BUILD_DIR) && taskset -c $(or $(CPU_LIST),$(CPUS_$(1))) $(MAKE) --no-print-directory \

@@ -41,7 +41,6 @@ module pos_hist (
     logic        capture [2];
 
     logic cmd_clk;
-    logic din_clk;
     logic mem_clk [2];
     logic dout_clk [2];
     logic half_clk [2];
@@ -85,6 +84,9 @@ module pos_hist (
         end
     end
 
+    // The central command register has its gate here; each SRAM's copies
+    // of the read address and word have a gate of their own beside them
+    // (section SRAM pin registers).
     clk_gate u_cmd_gate (
         .clk       (clk),
         .enable    (rd_req),
@@ -116,11 +118,41 @@ module pos_hist (
         access[1] = write | (read & rd_sram_q);
     end
 
+    // Each SRAM's command copies and data registers are gated beside it.
+    // With one gate for both corners, the command and data gates each
+    // clocked registers at both ends of the strip, 3.1 and 3.6 mm apart,
+    // and the data gate's tree was the top's deepest (25 buffer levels,
+    // 5.19 ns at the slow corner), to which the tree builder delayed every
+    // other branch (runs/r13_gate_split.rst).
     for (genvar m = 0; m < 2; m++) begin : g_mem
         logic [8:0] ptr_q;
         logic [8:0] rd_addr_q;
         logic       rd_high_q;
         logic       half_load;
+        logic       copy_clk;
+        logic       din_clk;
+        logic [63:0] din_reg;
+
+        clk_gate u_cmd_gate (
+            .clk       (clk),
+            .enable    (rd_req),
+            .test_mode (test_mode),
+            .gclk      (copy_clk)
+        );
+
+        clk_gate u_din_gate (
+            .clk       (clk),
+            .enable    (write),
+            .test_mode (test_mode),
+            .gclk      (din_clk)
+        );
+
+        always_ff @(posedge din_clk) begin
+            din_reg <= (m == 0) ? {32'(signed'(pos_y)), 32'(signed'(pos_x))}
+                                : {pos_status, 32'(pos_sum)};
+        end
+
+        assign din[m] = din_reg;
 
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
@@ -132,7 +164,7 @@ module pos_hist (
         end
 
         (* keep *)
-        always_ff @(posedge cmd_clk) begin
+        always_ff @(posedge copy_clk) begin
             rd_addr_q <= rd_addr;
             rd_high_q <= rd_word[0];
         end
@@ -200,18 +232,6 @@ module pos_hist (
         end
 
         assign half_q[m] = half_reg;
-    end
-
-    clk_gate u_din_gate (
-        .clk       (clk),
-        .enable    (write),
-        .test_mode (test_mode),
-        .gclk      (din_clk)
-    );
-
-    always_ff @(posedge din_clk) begin
-        din[0] <= {32'(signed'(pos_y)), 32'(signed'(pos_x))};
-        din[1] <= {pos_status, 32'(pos_sum)};
     end
 
     sram_512x64 u_phist_sram0 (

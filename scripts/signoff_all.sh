@@ -28,7 +28,7 @@ step() {
 # ---------------------------------------------------------------- layouts and sign-off
 # The partition first (the top is placed beside it, flow/Makefile
 # channel-all). The partition's sign-off and own checks then run on its
-# cores (8 to 14) while the top is built from its clock tree on 0 to 7.
+# cores (8 to 14) while the top is built from its clock tree on 0 to 6.
 # The final results are the ECO variants.
 channel_dir=build/flow/bpm_channel/results/ihp-sg13g2/bpm_channel/eco
 top_dir=build/flow/fireworm_bpm/results/ihp-sg13g2/fireworm_bpm/eco

@@ -73,6 +73,12 @@ export TNS_END_PERCENT = 100
 export CTS_PORT_REGISTERS   = adc_ch* rev_marker tbt_* fa_* sw_*
 export CTS_PORT_SKEW_TARGET = 0.25
 
+# The buffer at the far clock pins. With the partition's buf_4 the top's
+# far groups, up to 200 um across, read 158 ps of clock-pin slew at
+# typical on 3 pins (g_port[2].u_port_regs/acc_sel[1], limit 150) and
+# 0.46 ns of delay at slow (runs/r12_rebuild.rst).
+export CTS_REACH_CELL = sg13g2_buf_8
+
 # ---------------------------------------------------------------- routing
 # The strip's cells fill far less than the partition's, so Metal3 keeps
 # less for pin access. With half held back, global routing after the
