@@ -327,6 +327,9 @@ The two SRAMs stand in the south-west and south-east corners of the
 strip. Each has beside it its own copy of the pointer and of the read
 address, so that its address multiplexer and pin registers take only
 local signals, and the pointer shown in ``PHIST_PTR`` is a third copy.
+Each SRAM's data registers and its copy of the read address have clock
+gates of their own beside it, so that no gated clock of the position
+history spans the strip.
 A read selects the 32-bit half of the SRAM word beside the SRAM that
 holds it and registers it there, and only that register crosses the
 strip to the bus. The read data is acknowledged in the fourth cycle after
@@ -867,4 +870,7 @@ reason. The changes since the freeze are listed below.
              counts, gain-loop selects decoded ahead
    7901c86   registered enable of the top's sample-pin       clock-gate check on the R08 top: a root
              gate, computed from the next cycle's modes      gate's enable came from a NAND in u_mode_ctrl
+   fe00a0a   position history data and command gates         R12 top tree: one data gate clocked registers
+             beside each SRAM                                at both SRAMs, 3.6 mm apart, the deepest tree
+                                                             (25 levels, 5.19 ns at slow)
    ========  ==============================================  ===============================================
