@@ -15,31 +15,31 @@ its own logic in the strip below them and ten SRAMs in all. ``make views``
 writes its GDS, netlist, parasitics, LEF, Liberty views of three corners,
 the SDC of both modes and the pin-order file into ``build/views/``.
 
-The figures of this document come from run R08 (*Runs*,
-``runs/runs.rst``) unless a file is named. Die area, clock latency, mode
-powers and IR drop will change with the final runs and are given with
-their run so that they can be replaced. Figures from netlists without
-wire load are estimates and are marked so.
+The figures of this document come from the top's run R13a and the
+partition's run R12 (*Runs*, ``runs/runs.rst``), the latest routed
+results of both levels, unless a file is named. Figures that rest on a
+typical-corner power model are estimates and are marked so.
 
 1.1 Outline
 -----------
 
 The outline of the block is given below.
 
-.. table:: Outline (R08)
+.. table:: Outline (R13a)
 
    ============================  ==============================================
    item                          value
    ============================  ==============================================
-   die                           3,589.92 x 2,184.84 um
-   die area                      7,843,401 um2, goal at most 8,115,000 um2
-   core                          3,569.76 x 2,162.16 um at (10.08, 11.34) um
-   aspect ratio                  1.64
+   die                           3,678.24 x 2,199.96 um
+   die area                      8,091,981 um2, goal at most 8,115,000 um2
+   core                          3,658.08 x 2,177.28 um at (10.08, 11.34) um
+   aspect ratio                  1.67
    orientation                   R0, long side south, every signal pin south
-   partitions                    four of 842.40 x 1,614.06 um, lower edge at
-                                 y = 519.44 um, 39.84 um apart
+   partitions                    four of 864.48 x 1,655.64 um, lower edge at
+                                 y = 492.98 um, 39.84 um apart, ``u_chan1``
+                                 and ``u_chan3`` mirrored (MY)
    top SRAMs                     south-west and south-east core corners,
-                                 784.48 x 191.34 um each
+                                 784.48 x 191.34 um each, mirrored (MX)
    ============================  ==============================================
 
 The die area goal stands in ``signoff/fireworm_bpm.limits.toml`` and is
@@ -51,48 +51,48 @@ derived in *fireworm-bpm specification*, section 6.3.
 Every signal pin is on the south edge, on Metal2, 0.20 um wide and
 0.80 um deep from the die edge. The 272 pins are spread evenly between
 the two top SRAMs, 20 um clear of each, from x = 814.56 um to
-x = 2,775.36 um at an average step of 7.24 um, each rounded to the
+x = 2,863.68 um at an average step of 7.56 um, each rounded to the
 0.48 um track grid. The
 order is read from ``flow/pin_order.cfg`` by ``flow/scripts/pins.tcl``.
 A group of the file that is a glob takes its ports in dictionary order,
 and bus bits run from bit 0 in the west.
 
-The pin centres of the routed top (R08 LEF) are listed west to east
+The pin centres of the routed top (R13a) are listed west to east
 below.
 
-.. table:: South-edge pins, west to east (R08)
+.. table:: South-edge pins, west to east (R13a)
 
    ==================  ====  ============  ============
    port                bits  first x (um)  last x (um)
    ==================  ====  ============  ============
-   ``adc_ch0_data``    16    814.56        923.04
-   ``adc_ch1_data``    16    930.24        1,038.72
-   ``rev_marker``      1     1,045.92
-   ``sw_ctrl``         4     1,053.12      1,075.20
-   ``adc_clk``         1     1,082.40
-   ``adc_rst_n``       1     1,089.60
-   ``apb_presetn``     1     1,096.80
-   ``tbt_data``        32    1,104.00      1,328.16
-   ``tbt_tag``         2     1,335.36      1,342.56
-   ``tbt_valid``       1     1,349.76
-   ``fa_data``         32    1,357.44      1,581.60
-   ``fa_tag``          2     1,588.80      1,596.00
-   ``fa_valid``        1     1,603.20
-   ``apb_paddr``       16    1,610.40      1,718.88
-   ``apb_pclk``        1     1,726.08
-   ``apb_penable``     1     1,733.28
-   ``apb_prdata``      32    1,740.48      1,965.12
-   ``apb_pready``      1     1,972.32
-   ``apb_psel``        1     1,979.52
-   ``apb_pslverr``     1     1,986.72
-   ``apb_pwdata``      32    1,993.92      2,218.08
-   ``apb_pwrite``      1     2,225.28
-   ``scan_en``         1     2,232.48
-   ``scan_in``         21    2,240.16      2,384.64
-   ``scan_out``        21    2,391.84      2,536.80
-   ``test_mode``       1     2,544.00
-   ``adc_ch2_data``    16    2,551.20      2,659.68
-   ``adc_ch3_data``    16    2,666.88      2,775.36
+   ``adc_ch0_data``    16    814.56        927.84
+   ``adc_ch1_data``    16    935.52        1,048.80
+   ``rev_marker``      1     1,056.48
+   ``sw_ctrl``         4     1,064.16      1,086.72
+   ``adc_clk``         1     1,094.40
+   ``adc_rst_n``       1     1,102.08
+   ``apb_presetn``     1     1,109.28
+   ``tbt_data``        32    1,116.96      1,351.20
+   ``tbt_tag``         2     1,358.88      1,366.56
+   ``tbt_valid``       1     1,374.24
+   ``fa_data``         32    1,381.44      1,616.16
+   ``fa_tag``          2     1,623.84      1,631.04
+   ``fa_valid``        1     1,638.72
+   ``apb_paddr``       16    1,646.40      1,759.68
+   ``apb_pclk``        1     1,767.36
+   ``apb_penable``     1     1,775.04
+   ``apb_prdata``      32    1,782.24      2,016.96
+   ``apb_pready``      1     2,024.16
+   ``apb_psel``        1     2,031.84
+   ``apb_pslverr``     1     2,039.52
+   ``apb_pwdata``      32    2,047.20      2,281.44
+   ``apb_pwrite``      1     2,289.12
+   ``scan_en``         1     2,296.80
+   ``scan_in``         21    2,304.00      2,455.20
+   ``scan_out``        21    2,462.88      2,614.08
+   ``test_mode``       1     2,621.76
+   ``adc_ch2_data``    16    2,629.44      2,742.72
+   ``adc_ch3_data``    16    2,750.40      2,863.68
    ==================  ====  ============  ============
 
 Each ADC group lies below the end of the partition that takes it. The
@@ -185,24 +185,24 @@ held to 8.50 ns inside the block and need nothing from the chip.
 
 The supply pins are TopMetal2 straps, 10 um wide and 5 um apart, which
 run east to west over the whole core from x = 10.08 um to
-x = 3,579.84 um. Each rail has 22 straps at a 100 um pitch. The VSS
+x = 3,668.16 um. Each rail has 22 straps at a 100 um pitch. The VSS
 straps have their lower edges at y = 26.34 + 100 n um and the VDD straps
 at y = 41.34 + 100 n um (n = 0 to 21), so the northmost VDD strap lies
-33.50 um inside the north die edge and the northmost VSS strap 15 um
+48.62 um inside the north die edge and the northmost VSS strap 15 um
 south of it. TopMetal2 carries nothing else in the block.
 
 The IR analysis feeds each rail by five 10 x 10 um taps on its northmost
 strap, at a tenth, three tenths, a half, seven tenths and nine tenths of
-the strap's length (``flow/scripts/supply_taps.tcl``). The tap centres of
-R08 are listed below, as ``signoff/fireworm_bpm.toml`` holds them.
+the strap's length (``flow/scripts/supply_taps.tcl``). The tap centres are
+listed below, as ``signoff/fireworm_bpm.toml`` holds them.
 
-.. table:: Supply taps on TopMetal2 (R08)
+.. table:: Supply taps on TopMetal2
 
    =====  ============  ==================================================
    rail   y (um)        x (um)
    =====  ============  ==================================================
-   VDD    2,146.34      367.06, 1,081.01, 1,794.96, 2,508.91, 3,222.86
-   VSS    2,131.34      367.06, 1,081.01, 1,794.96, 2,508.91, 3,222.86
+   VDD    2,146.34      375.89, 1,107.50, 1,839.12, 2,570.74, 3,302.35
+   VSS    2,131.34      375.89, 1,107.50, 1,839.12, 2,570.74, 3,302.35
    =====  ============  ==================================================
 
 The chip grid must connect to each rail at these points or at more

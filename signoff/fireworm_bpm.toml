@@ -89,5 +89,5 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # here on the northmost strap of each supply, as flow/scripts/supply_taps.tcl
 # prints them for the routed top.
 [power]
-sources.VDD = [["TopMetal2", 367.06, 2146.34], ["TopMetal2", 1081.01, 2146.34], ["TopMetal2", 1794.96, 2146.34], ["TopMetal2", 2508.91, 2146.34], ["TopMetal2", 3222.86, 2146.34]]
-sources.VSS = [["TopMetal2", 367.06, 2131.34], ["TopMetal2", 1081.01, 2131.34], ["TopMetal2", 1794.96, 2131.34], ["TopMetal2", 2508.91, 2131.34], ["TopMetal2", 3222.86, 2131.34]]
+sources.VDD = [["TopMetal2", 375.89, 2146.34], ["TopMetal2", 1107.50, 2146.34], ["TopMetal2", 1839.12, 2146.34], ["TopMetal2", 2570.74, 2146.34], ["TopMetal2", 3302.35, 2146.34]]
+sources.VSS = [["TopMetal2", 375.89, 2131.34], ["TopMetal2", 1107.50, 2131.34], ["TopMetal2", 1839.12, 2131.34], ["TopMetal2", 2570.74, 2131.34], ["TopMetal2", 3302.35, 2131.34]]

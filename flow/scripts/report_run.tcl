@@ -34,11 +34,19 @@ proc read_lines {file} {
 }
 
 # ---------------------------------------------------------------- cells after synthesis
-# The last table of the Yosys statistics counts the whole hierarchy.
+# The last table of the Yosys statistics counts the whole hierarchy. The
+# ECO variant has no synthesis of its own and reads the base variant's.
 set synth_cells 0
 set synth_buffers 0
-set lines [read_lines $::env(REPORTS_DIR)/synth_stat.txt]
+set stats $::env(REPORTS_DIR)/synth_stat.txt
+if {![file exists $stats]} {
+  set stats [file join [file dirname $::env(REPORTS_DIR)] base synth_stat.txt]
+}
+set lines [read_lines $stats]
 set start [lsearch -all -regexp $lines {^\s+\d+\s+\S+\s+cells$}]
+if {![llength $start]} {
+  error "report_run: no cell table in $stats"
+}
 foreach line [lrange $lines [lindex $start end] end] {
   if {[regexp {^\s+(\d+)\s+\S+\s+(sg13g2_\S+)} $line -> count cell]} {
     incr synth_cells $count
