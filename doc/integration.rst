@@ -110,23 +110,25 @@ the top's tree drives the partition clock pins early by the partitions'
 insertion delay. The clock paths of the block's Liberty views are listed
 below by corner.
 
-.. table:: Clock tree paths from the pin (R08 Liberty views)
+.. table:: Clock tree paths from the pin (R13a Liberty views)
 
    ===================  ==================  ==================
    corner               ``adc_clk`` (ns)    ``apb_pclk`` (ns)
    ===================  ==================  ==================
-   slow, 1.08 V, 125 C  3.57 to 5.96        0.88 to 0.99
-   typical, 1.20 V      2.38 to 3.90        0.56 to 0.64
-   fast, 1.32 V, -40 C  1.69 to 2.70        0.39 to 0.43
+   slow, 1.08 V, 125 C  1.22 to 4.52        0.54 to 0.70
+   typical, 1.20 V      0.79 to 2.84        0.34 to 0.44
+   fast, 1.32 V, -40 C  0.55 to 1.93        0.23 to 0.30
    ===================  ==================  ==================
 
-These paths include the SRAM clock pins, which are taken from the tree
-about 0.8 ns ahead of the registers around them. On the registers alone
-the latency at the slow corner is 4.44 to 5.75 ns in the top and 4.98 to
-5.36 ns in the partitions (``scripts/flat_timing.sh``, R08). The spread
-of 1.31 ns is open against the 0.8 ns hierarchy limit, and so is the skew
-of the 147 ADC port registers, 0.594 ns at the slow corner against
-0.5 ns.
+These paths end at the top's registers and SRAM clock pins and at the
+partitions' clock pins, which the tree reaches early by the partitions'
+own insertion delay; the SRAM clock pins are taken from the tree about
+0.8 ns ahead of the registers around them. On the registers of both
+levels the latency at the slow corner is 3.30 to 4.44 ns in the top and
+3.14 to 3.84 ns in the partitions (``scripts/flat_timing.sh``, R13a with
+the R12 partition). The spread of 1.30 ns is open against the 0.8 ns
+hierarchy limit. The 147 ADC port registers lie within 0.478 ns of their
+mean arrival of 3.90 ns at the slow corner (limit 0.5 ns).
 
 3.2 Port budgets
 ----------------
@@ -219,47 +221,49 @@ The static drop may reach 2.0 % of the supply per rail at 1.25 times
 full-load power, which is 1.6 % at full load. The two grids of the block
 share all of it, counted from the taps of section 4.1 to the cells. The
 drop in the chip grid up to the taps is not part of these figures. The
-share of each level and the R08 figures of sign-off's ir check are listed
+share of each level and the figures of sign-off's ir check are listed
 below.
 
 .. table:: IR-drop share per rail
 
    ================================  ============  ====================================
-   grid                              limit         R08
+   grid                              limit         measured
    ================================  ============  ====================================
-   top, taps to partition pins       1.4 %         1.673 % VDD, 1.642 % VSS, open
-   partition, pins to cells          0.2 %         0.063 %
-   both levels, at full load         1.6 %
+   top, taps to partition pins       1.4 %         1.024 % VDD, 0.808 % VSS (R13a)
+   partition, pins to cells          0.2 %         0.067 % (R12)
+   both levels, at full load         1.6 %         1.091 % VDD
    ================================  ============  ====================================
 
-The top's worst point is in the strip, at ``delaybuf_109_adc_clk``
-(1,086.96, 234.87) um.
+The top's worst points are in the strip beside the clock pin, at
+``u_sample_pin_gate_u_cell_driver`` (1,144.08, 15.63) um on VDD and
+``delaybuf_232_adc_clk`` (1,080.92, 26.76) um on VSS.
 
 4.3 Mode powers
 ---------------
 
-The mode powers of both routed netlists are listed below
-(``scripts/power/mode_power.sh``, typical corner, zero wire load, R08).
-They are estimates.
+The mode powers of both routed netlists with their extracted parasitics
+are listed below (``scripts/power/mode_power.sh``, typical corner, R13a
+top with the R12 partition). They are estimates.
 
-.. table:: Mode powers (R08, estimate)
+.. table:: Mode powers (R13a, estimate)
 
    ============  ==========  ===============  ==========  =====================  ===============
    mode          total (mW)  cells (mW)       SRAM (mW)   share of full load     target
    ============  ==========  ===============  ==========  =====================  ===============
-   full load     65.306      64.388           0.918
-   orbit-only    55.430      55.417           0.013       84.9 % of total        at most 75 %
-   idle          17.080      17.067           0.013       26.5 % of cells        at most 15 %
+   full load     61.362      60.453           0.910
+   orbit-only    52.754      52.741           0.013       86.0 % of total        at most 75 %
+   idle          9.602       9.589            0.013       15.9 % of cells        at most 15 %
    ============  ==========  ===============  ==========  =====================  ===============
 
-Sign-off's power check on the routed top reads 73.96 mW on the workload
-run at the typical corner (R08). Both mode targets are open.
+Sign-off's power check on the routed top reads 57.87 mW on the workload
+run at the typical corner (R13a). Both mode targets are open
+(*fireworm-bpm power*, ``doc/power.rst``).
 
 5. Keep-outs
 ============
 
-The LEF obstructs Metal1 to TopMetal2 over x = 10.08 to 3,581.425 um and
-y = 0 to 2,173.72 um, which covers the core, the south pins and the
+The LEF obstructs Metal1 to TopMetal2 over x = 10.08 to 3,668.16 um and
+y = 0 to 2,188.84 um, which covers the core, the south pins and the
 channels between the partitions. No chip wiring may cross the block on
 any layer. The chip reaches the signal pins on Metal2 from the south
 edge and the supply straps on TopMetal2. The channels hold no logic, but
@@ -299,9 +303,9 @@ chains are cleared.
 The chains are stitched after synthesis, one clock domain and one level
 to a chain, so no chain needs a lockup latch. Chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``. Both clocks shift at 40 ns. The chains
-of R08 are listed below.
+of R13a are listed below.
 
-.. table:: Scan chains (R08)
+.. table:: Scan chains (R13a)
 
    ======  ================  ==========  ===============
    chains  level             clock       flops a chain
@@ -310,8 +314,8 @@ of R08 are listed below.
    4-7     ``u_chan1``       adc_clk     778
    8-11    ``u_chan2``       adc_clk     778
    12-15   ``u_chan3``       adc_clk     778
-   16-18   top               adc_clk     1,528
-   19      top               adc_clk     1,525
+   16-18   top               adc_clk     1,518
+   19      top               adc_clk     1,516
    20      top, APB side     apb_pclk    93
    ======  ================  ==========  ===============
 

@@ -113,6 +113,31 @@ netlists with the bench of R08.
 3. Mode powers
 ==============
 
+On the final databases of R13a (the top's ECO variant, with the position
+history's gates split per SRAM, ``runs/r13_gate_split.rst``) and R12 (the
+partition's) ``mode_power.sh --work build/power_r13`` gave the figures
+below, with extracted parasitics.
+
+.. table:: Mode powers on the R13a top and R12 partition (estimate, typical corner)
+
+   ==========  ==========  ===============  ==========  ==========
+   mode        total       standard cells   SRAM        SRAM share
+   ==========  ==========  ===============  ==========  ==========
+   full load   61.36 mW    60.45 mW         0.91 mW     1.48 %
+   orbit-only  52.75 mW    52.74 mW         0.01 mW     0.02 %
+   idle        9.60 mW     9.59 mW          0.01 mW     0.14 %
+   ==========  ==========  ===============  ==========  ==========
+
+Idle is 15.9 % of full load in standard cells (target 15 %) and
+orbit-only 86.0 % (target 75 %), both missed; 97.8 % of 18,621 flops are
+behind a clock gate. Sign-off's power check reads 57.87 mW on the
+workload run. In idle the clock ahead of the root gates takes 6.86 mW:
+3.18 mW in the top's free-running tree (930 cells), 1.47 mW in the 112
+delay buffers that the tree builder put ahead of the top's root gates,
+and 2.22 mW in the four partitions' trees ahead of their root gates. The
+delay buffers alone are more than the 0.52 mW by which idle misses its
+target; they are ``buf_8`` cells of about 0.11 ns each.
+
 On the final databases of R12 (both ECO variants, rebuilt by ``make``,
 ``runs/r12_rebuild.rst``: both levels with ``buf_8`` clock trees)
 ``mode_power.sh --work build/power_r12`` gave the figures below, with

@@ -80,3 +80,97 @@ as R13a's:
 So once the one 3.6 mm gate was split, no single branch set the top's
 latency, and moving the gates cost setup without shortening the tree.
 The leaf-gate step was not kept.
+
+3. R13a to GDS and its ECO
+==========================
+
+.. table:: R13a stages against R12 (flow's own figures, slow corner)
+
+   ==================  ===============================  ===============================
+   stage               R12                              R13a
+   ==================  ===============================  ===============================
+   tree                240 delay buffers, port          238 delay buffers, port
+                       registers' mean 4.476 ns         registers' mean 4.243 ns
+   global route        no overflow after 15 rounds,     no overflow, -0.441 ns after
+                       -0.609 ns after repair           repair, hold +0.060 ns
+   detailed route      19,825 to 0 markers, two         18,954 to 0 markers, two
+                       antenna rounds                   antenna rounds (90 and 2 diodes)
+   final report        —                                -0.486 ns setup, -0.015 ns hold
+   ECO, before         -0.841 / -0.155 ns               -1.121 / -0.099 ns
+   ECO, round 1        -0.515 ns, 932 nets              -0.297 ns, +0.040 ns, 932 nets
+   ECO, round 2        -0.284 / +0.040 ns               -0.262 / +0.050 ns, 190 nets
+   ==================  ===============================  ===============================
+
+The ECO figures are its own extraction with the slow corner's wire
+capacitance scaled by 1.12. Its first round inserted 180 buffers in 227
+nets for slew and capacitance, 65 for setup and 20 hold buffers; the
+second 15, 76 and 3. The second round's repair read -0.046 ns on its
+placement estimate of the changed nets, and the routed nets gave
+-0.262 ns (TNS -0.709 ns, ``u_magnitude/mag`` and
+``u_cfg_regs/reg_rdata``). One buffer of the second round,
+``u_gain_loop/fanout14164``, drives 9 loads against the fanout limit of 8.
+
+Flat timing of R13a before its ECO (``scripts/flat_timing.sh`` on the
+top's base variant and the partition's ECO variant):
+
+.. table:: Flat timing, R12 final against R13a before the ECO (slow corner)
+
+   ==================================  ===============  ===============
+   figure                              R12 (final)      R13a (routed)
+   ==================================  ===============  ===============
+   top register latency                3.453 - 4.766    3.290 - 4.463
+   partition register latency          3.173 - 3.887    3.140 - 3.835
+   latency spread, both levels         1.594 ns         1.323 ns
+   skew across the hierarchy           1.858 ns         1.703 ns
+   ==================================  ===============  ===============
+
+4. Mutants that survive the bench
+=================================
+
+R12's sign-off left two mutants alive in the partition's draw and six in
+the top's. Each was applied to a copy of its RTL file and run through the
+twelve bench runs and three random runs of 150,000 cycles (seeds 4 to
+6), with a monitor that hashed the top's outputs and each partition's
+ports every cycle against the clean RTL. Where a mutant names one
+instance it was also applied to every instance of its module.
+
+.. table:: Surviving mutants against the bench
+
+   ==========================================  ============  ==========================================
+   mutant                                      top outputs   why no output changes
+   ==========================================  ============  ==========================================
+   ``chan_port.sv:111``, bit 0 of              identical     the expect window's timeout is never
+   ``expect_cycles + 1`` inverted                            reached: the electrode word came at most
+                                                             5 cycles after a channel word (34,912
+                                                             words)
+   ``chan_hist.sv:463``, ``mem_read`` at 1     identical     the extra load after a history write takes
+                                                             the SRAM output, which holds the last read
+                                                             word while REN is low (3,734 loads)
+   ``chan_input.sv:95``, flag gate enable      identical     the flag stages are read only at the dump
+   at 1                                                      start, after four edges on which the gate
+                                                             is open anyway (9,011 starts)
+   ``chan_port.sv:59``, ``turn_enable`` at 1   identical     the turn gate stays open 294 cycles past
+                                                             the last FIR result (7,531 results)
+   ``chan_hist.sv:110``, ``event_ok`` at 1     identical     a dwell with a restart is dropped, so its
+                                                             Q sum never reaches a result (185 restarts)
+   ``chan_port.sv:117``, electrode gate open   identical     outside the expect window the reload keeps
+                                                             the same values (842,897 extra edges)
+   ``chan_corr.sv:404``, busy term at 0        identical     u_chan2's ``word_valid`` stays high (24,167
+   (``u_chan2``)                                             cycles against 295), and the deswitch takes
+                                                             the AND of all four; on every partition the
+                                                             mutant fails every run
+   ``chan_hist.sv:508``, ``select_changed``    identical     the window sums change only with a refresh
+   at 1                                                      already due in the next cycle (933,588
+                                                             extra edges)
+   ==========================================  ============  ==========================================
+
+Seven of them change no port of any partition either, and are taken as
+equivalent at the top on this evidence; it is a simulation, not a proof.
+The busy term in ``u_chan2`` breaks the partition's interface (one valid
+cycle per turn), which only a check at the partition's port could see,
+and sign-off's design check refuses a bench that binds into the design.
+It stands in ``signoff/pending`` (``corr_busy_partition_port``), as does
+a fault of the bench's random run found on the way: with seed 3 and
+150,000 cycles the early-marker action takes its next marker from a
+marker already past and the watchdog stops the run on clean RTL
+(``random_marker_watchdog``). Neither the bench nor the draw was changed.
