@@ -231,9 +231,12 @@ below.
    ================================  ============  ====================================
    top, taps to partition pins       1.4 %         1.024 % VDD, 0.808 % VSS (R13a)
    partition, pins to cells          0.2 %         0.067 % (R12)
-   both levels, at full load         1.6 %         1.091 % VDD
+   both levels, at full load         1.6 %         1.158 % VDD, 0.923 % VSS
    ================================  ============  ====================================
 
+The full-load figure scales each level's drop from the power of its
+sign-off run to the full-load mode power (``scripts/power/grid_margin.py``);
+at 1.25 times full load the sum is 1.447 % on VDD and 1.154 % on VSS.
 The top's worst points are in the strip beside the clock pin, at
 ``u_sample_pin_gate_u_cell_driver`` (1,144.08, 15.63) um on VDD and
 ``delaybuf_232_adc_clk`` (1,080.92, 26.76) um on VSS.

@@ -174,3 +174,115 @@ a fault of the bench's random run found on the way: with seed 3 and
 150,000 cycles the early-marker action takes its next marker from a
 marker already past and the watchdog stops the run on clean RTL
 (``random_marker_watchdog``). Neither the bench nor the draw was changed.
+
+5. Sign-off and the project's checks on R13a
+============================================
+
+``taskset -c 0-9 signoff run signoff/fireworm_bpm.toml --record -v -j 10``
+on the top's ECO variant, against the R12 partition:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 237 s
+           fail setup/func/slow_1p08V_125C: -0.26152 ns (at least 0), u_apb_bridge/addr[6]$_DFF_P_/Q to u_cfg_regs/reg_rdata[12]$_DFF_PN0_/D; 8 of 13627 endpoints miss, by 0.7088 ns in all
+           pass hold/func/fast_1p32V_m40C: 0.044903 ns (at least 0), u_turn_timing/offset_changed$_DFFE_PN0P_/Q to u_apb_bridge/addr[11]$_DFF_P_/SCD
+   PASS  electrical   19 of 19 items passed, 236 s
+           pass fanout/func/slow_1p08V_125C: 0 pins over; worst u_gain_loop/fanout14164/X 8 (at most 8)
+   OPEN  clocks       14 of 16 items passed, 393 s
+           pass port_skew/func/slow_1p08V_125C/adc_clk: 0.47789 ns (at most 0.5), ... mean 3.899; 0 of 147 port registers over
+           fail slew/func/typ_1p20V_25C: 180.19 ps (at most 150), g_port[2].u_port_regs/acc_sel[1]$_DFF_PN0_/CLK; 1 of 6173 pins over
+   PASS  power        4 of 4 items passed, 684 s
+           pass total: 57.87 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  ir           2 of 2 items passed, 1115 s
+           pass drop/VSS: 0.80775 % (at most 1.4), 9.69 mV at delaybuf_232_adc_clk (1080.92, 26.762)
+           pass drop/VDD: 1.0243 % (at most 1.4), 12.3 mV at u_sample_pin_gate_u_cell_driver (1144.08, 15.627)
+   PASS  lvs          11 of 11 items passed, 1543 s
+   PASS  drc          3 of 3 items passed, 1706 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail bpm_channel: build/signoff/bpm_channel/report.json says PASS, but changed since: rtl/pos_hist.sv
+   SIGNOFF FAIL fireworm_bpm (not signed off): 27 passed; failed: levels; open: slack, clocks; not applicable: frozen, rebuilt, faults, record
+
+The IR sources are now the taps that ``supply_taps.tcl`` prints for the
+R13a die (the configuration had kept R08's, a tenth of a shorter strap).
+The one clock pin over its slew limit is a register that the tree hung
+on a branch net: ``clknet_3_6_1_adc_clk_free_regs`` is driven by a
+``buf_8`` at (2,154.8, 304.4) um that also drives leaf buffers 820 um
+west and 400 um east, and the far-pin step leaves nets alone whose far
+loads are buffers. ``levels`` fails because the partition's sign-off
+report predates the position history's change, which the bench of both
+levels reads.
+
+.. table:: Project checks on R13a (top ECO variant, R12 partition)
+
+   ================================================  ==============================================
+   check                                             result
+   ================================================  ==============================================
+   ``scripts/flat_timing.sh``                        setup -0.188 ns, hold -0.055 ns; skew across
+                                                     the hierarchy 1.721 ns (clock-gate enables
+                                                     1.945 ns), latency spread 1.299 ns at slow
+   ``scripts/dft/scan_shift.sh fireworm_bpm``        21 chains pass (structure, shift, reset)
+   ``scripts/dft/gate_check.sh fireworm_bpm``        5,825 of 6,173 flops gated (94.4 %), no
+                                                     violation
+   ``make -C flow fireworm_bpm-check``               utilization 46.5 %, fails (target 52 %
+                                                     within 4 points); the rest passes
+   ``scripts/power/mode_power.sh``                   idle 15.9 %, orbit-only 86.0 % (estimate),
+                                                     both missed (``doc/power.rst``)
+   ``make views``                                    every view written and read back
+   ================================================  ==============================================
+
+The layout is ``runs/img/fireworm_bpm_r13_route.png``.
+
+The kit's antenna deck made strict as ``signoff help closing`` gives it
+(``klayout -b -r strict.drc`` on the R13a GDS, 35 minutes) marks 20 gate
+polygons of 10 gates under rule Ant.b, each cumulative over Metal1 to
+Metal5:
+
+.. table:: Strict antenna markers on the R13a top GDS
+
+   ========================  ===========  ==========================================
+   gate at (um)              ratio        where
+   ========================  ===========  ==========================================
+   (1,924.1, 455.3)          467.6        strip
+   (2,695.4, 509.1)          443.2        ``u_chan2``, 16 um above its south edge
+   (2,774.7, 509.1)          334.2        ``u_chan3``, 16 um above its south edge
+   (2,954.7, 505.3)          270.8        ``u_chan3``, 12 um above its south edge
+   (312.9, 1,462.6) and      204.9 to     ``u_chan0``
+   two beside it             207.0
+   (2,190.6, 398.2)          202.2        strip
+   (1,694.5, 380.5)          200.5        strip
+   ========================  ===========  ==========================================
+
+Four stand over the 220 that the deck's note allows. Sign-off's antenna
+check passes, because the partition's LEF carries no gate area for its
+inputs. They stand in ``signoff/pending`` (``strict_antenna_top``).
+
+6. Both levels signed again
+===========================
+
+The partition's layout is R12's, but its sign-off reads the RTL and bench
+of both levels, and ``levels`` refused the R12 report after the change to
+``pos_hist.sv``. ``taskset -c 0-9 signoff run signoff/bpm_channel.toml
+--record -v -j 10`` on the same layout gave the R12 figures again (setup
++0.138 ns, hold +0.049 ns) and ``SIGNOFF PASS bpm_channel: 28 passed``,
+its drc taking 3,172 s. The top's run after it, ``taskset -c 0-13
+signoff run signoff/fireworm_bpm.toml --record -v -j 14`` (1,368 s for
+its drc):
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN fireworm_bpm (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, rebuilt, faults, record
+
+``python3 scripts/power/grid_margin.py --figures
+build/power_r13/figures.txt`` scales each level's drop from its sign-off
+power (top 57.87 mW, partition 10.26 mW) to 1.25 times the full-load mode
+power (61.36 and 11.01 mW):
+
+.. table:: Static drop at 1.25 times full load
+
+   ======  ==========  ===============  ================  ==========
+   rail    top         partition        sum               limit
+   ======  ==========  ===============  ================  ==========
+   VDD     1.358 %     0.089 %          1.447 %           2.0 %
+   VSS     1.071 %     0.084 %          1.154 %           2.0 %
+   ======  ==========  ===============  ================  ==========

@@ -39,6 +39,10 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R11  fireworm_bpm    ECO            -0.029      -0.029      +0.048      0         1      780,448       f4cf25d
    R12  bpm_channel     ECO            +0.138      0.000       +0.049      0         0      441,449       5233896
    R12  fireworm_bpm    ECO            -0.284      -1.995      +0.040      0         —      —             5233896
+   R13  fireworm_bpm    GR, R13b       —           —           —           20        —      —             fe00a0a
+   R13  fireworm_bpm    GR, R13-leaf   -0.921      -27.3       -0.065      0         —      —             fe00a0a
+   R13  fireworm_bpm    GR, R13c       —           —           —           4         —      —             fe00a0a
+   R13  fireworm_bpm    ECO, R13a      -0.262      -0.709      +0.045      0         0      742,133       fe00a0a
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -68,4 +72,9 @@ gives sign-off's slack on its ECO variant; its one DRC marker is a
 VDD-to-VSS short at the rail strap (``runs/r11_clock_eco.rst``).
 The R12 rows give sign-off's slack on the ECO variants of both levels,
 rebuilt by ``make`` (``runs/r12_rebuild.rst``); the top's DRC and area
-were not read before landing.
+were not read before landing. The R13 rows are top runs from synthesis
+after the position history's gate split (``runs/r13_gate_split.rst``):
+R13b and R13c with 7 and 5 strip rows fewer, stopped at global route by
+overflow, R13-leaf with its leaf gates moved before the tree, whose
+slack is the flow's after repair at global route, and R13a, the final
+top, with sign-off's slack on its ECO variant.

@@ -9,7 +9,7 @@ loop equalizes the four channels' gain and phase. The channel partition
 `bpm_channel` is hardened once and placed four times in the top
 `fireworm_bpm`, with ten 512x64 SRAMs in all.
 
-![routed top level, R11](runs/img/fireworm_bpm_r11_route.png)
+![routed top level, R13a](runs/img/fireworm_bpm_r13_route.png)
 
 ## Targets and results
 
@@ -17,69 +17,64 @@ The table below holds each target of the specification against the
 figure measured on this repository's design. Figures from synthesized or
 placed netlists at the typical corner, or with ideal clocks, are
 estimates, and say so. Runs are recorded in `runs/`, bench runs are named
-by their plusargs. The figures come from R12 (`runs/r12_rebuild.rst`),
-both levels rebuilt by `make` from the committed scripts, where its
-top's sign-off had ended the group; other top figures come from R11
-(`runs/r11_clock_eco.rst`), built against the R10 partition views with a
-`buf_16` tree, and name it.
+by their plusargs. The partition's figures come from R12 (commit
+`5233896`, `runs/r12_rebuild.rst`), rebuilt by `make` from the committed
+scripts, and the top's from R13a (commit `fe00a0a`,
+`runs/r13_gate_split.rst`), built by `make` from synthesis against R12's
+partition views.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.284 ns setup on 11 of 13,628 endpoints (**open**), hold +0.040 ns (sign-off groups of R12 ended at landing; R11 -0.029 ns on 1) | R12 |
-| DRC, LVS, antennas | clean | partition clean (R12); top: routing and lvs 0 shorts, antennas pass (R12), drc of R12 not ended at landing; R11 had one VDD-to-VSS short at the ECO's rail strap | R12, R11 |
-| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 %, top 1.054 % VDD and 0.805 % VSS at the workload (sign-off); summed and scaled to 1.25 x full load 1.40 % (VDD, by hand from the two figures) | R12 |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.262 ns setup on 8 of 13,627 endpoints (**open**; R12 -0.284 ns on 11), hold +0.045 ns at fast (sign-off, R13a) | R12, R13a |
+| DRC, LVS, antennas | clean | partition clean (R12); top drc (590 rules), lvs (0 opens, 0 shorts) and antennas pass (R13a, sign-off) | R12, R13a |
+| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 1.024 % VDD and 0.808 % VSS at the workload (R13a, sign-off); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.447 % VDD and 1.154 % VSS (`scripts/power/grid_margin.py`) | R12, R13a |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
 | last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
-| idle power | at most 15 % of full load (cells) | 15.9 % (estimate, final netlists with extracted parasitics; R11 18.0 %, R08 25.5 %), **open** | R12, `doc/power.rst` |
-| orbit-only power | at most 75 % of full load | 85.8 % (estimate, as above; R11 85.4 %), **open** | R12, `doc/power.rst` |
-| flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12 |
-| utilization per level | 52 % within 4 points | partition 53.2 %, top 46.6 % (**open**; R11 47.99 %) (`flow_check`) | R12 |
-| die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,199.96 um (8,091,981 um2, 1.67:1) | R12 |
-| channels between partitions | at most 40 um | 39.84 um each | R12 |
+| idle power | at most 15 % of full load (cells) | 15.9 % (estimate, final netlists with extracted parasitics; R08 25.5 %), **open**; 1.47 mW of it in the top's delay buffers ahead of its root gates | R13a, `doc/power.rst` |
+| orbit-only power | at most 75 % of full load | 86.0 % (estimate, as above), **open** | R13a, `doc/power.rst` |
+| flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12, R13a |
+| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 46.5 % (**open**; strips 5 and 7 rows lower overflowed at global route) (`flow_check`) | R12, R13a |
+| die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,199.96 um (8,091,981 um2, 1.67:1) | R13a |
+| channels between partitions | at most 40 um | 39.84 um each | R13a |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 1.858 ns between registers (R11 1.408 ns), **open**; flat setup -0.286 ns, hold -0.212 ns (**open**) | R12, `scripts/flat_timing.sh` |
-| scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops; top 21 chains, the 10 flops of the specification's unscanned table outside them | R10, `scripts/dft/scan_shift.sh` |
-| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20; top 99.89 % and 99.58 %, 28 of 30 and 16 of 20 | R10 |
-| gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R10 |
+| skew across the hierarchy | at most 0.8 ns | 1.721 ns between registers (R12 1.858 ns), **open**; flat setup -0.188 ns, hold -0.055 ns (**open**) | R13a, `scripts/flat_timing.sh` |
+| scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops (R12); top 21 chains shift on the routed netlist, the 10 flops of the specification's unscanned table outside them (R13a) | R12, R13a, `scripts/dft/scan_shift.sh` |
+| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20 (R12); top 99.895 % and 99.58 %, 28 of 30 and 16 of 20 (R13a); the 8 survivors change no top output in 15 runs each, one of them a partition port (`signoff/pending`) | R12, R13a |
+| gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R12, R13a |
 
 ## State
 
 The design is not signed off, and release 1.0 has not been made. The
-partition `bpm_channel` is signed off on R12, rebuilt by `make` from the
-committed scripts (`SIGNOFF PASS bpm_channel: 28 passed`,
-`runs/r12_rebuild.rst`). The top's R12 sign-off had
-not ended at landing: of its groups that had, slack is open (setup
--0.284 ns on 11 endpoints), clocks fails (3 clock pins at 158 ps against
-150 ps at typical), and electrical, routing, lvs, power (57.76 mW) and
-ir pass; drc had not ended. R11's ended `SIGNOFF FAIL
-fireworm_bpm: 25 passed; failed: routing, lvs, clocks; open: slack,
-electrical`. No
-`make signoff` has yet run whole from a clean checkout. The rows of
-`signoff/pending` hold back the top and the design: fireworm_bpm:slack,
-fireworm_bpm:clocks,
-hierarchy_skew, flat_timing, top_utilization, orbit_power_ratio,
-idle_power_ratio and sram_enable_bench.
+partition `bpm_channel` is signed off on its R12 layout, run again under
+the current RTL and bench, which the position history's change touched
+(`SIGNOFF PASS bpm_channel: 28 passed`, `runs/r13_gate_split.rst`). The
+top's sign-off on R13a, run after it, ends `SIGNOFF OPEN fireworm_bpm:
+28 passed; open: slack, clocks`: drc, lvs, electrical, levels, power
+(57.87 mW) and ir pass, setup misses by 0.262 ns on 8 endpoints, and one
+clock pin reads 180 ps against 150 ps at typical. No `make signoff` has
+yet run whole from a clean checkout.
+The rows of `signoff/pending` hold back the top and the design:
+fireworm_bpm:slack, fireworm_bpm:clocks, hierarchy_skew, flat_timing,
+top_utilization, orbit_power_ratio, idle_power_ratio,
+sram_enable_bench, corr_busy_partition_port, random_marker_watchdog and
+strict_antenna_top.
 
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
 passes 12 of 12 runs on the current RTL.
 
-R11 took the clock trees of both levels to `buf_8` cells, buffered far
-clock pins and balanced the top's sample-clock port registers (port skew
-0.514 to 0.458 ns, clock-pin slew 416 to 111 ps), and made the ECO
-buffer every input port that meets logic and size up drivers over their
-capacitance limit (8 pins over to 1). The top's sign-off still read the
-R10 partition views. Its rail strap at the first channel's mouth, which
-ties a Metal1 rail piece that no trunk reaches, shorted VDD to VSS.
-
-R12 rebuilt both levels by `make` after the build folder was lost. The
-top's TopMetal1 trunk pairs now stand centred in the channels (pdngen
-reads the offset at a stripe's centre line; they stood 7 um west), and
-its ECO found no floating rail piece to tie. The partition repeated R11
-exactly and signed off. The top, now also with a `buf_8` tree, reads
-worse clock-related figures than R11 (`runs/r12_rebuild.rst`).
+R12 rebuilt both levels by `make` after the build folder was lost, with
+the top's TopMetal1 trunk pairs centred in the channels. R13 split the
+position history's data and command gates per SRAM: one gate had clocked
+registers 3.6 mm apart, and its tree was the one to which the tree
+builder delayed every other branch. The top's register latencies fell
+from 3.45-4.77 to 3.30-4.44 ns at slow, the skew across the hierarchy
+from 1.858 to 1.721 ns, and flat setup and hold from -0.286 and
+-0.212 ns to -0.188 and -0.055 ns. Two lower strips overflowed at global
+route, and moving leaf gates to their registers did not shorten the
+tree (`runs/r13_gate_split.rst`).
 
 ## Layout of the repository
 
@@ -111,4 +106,4 @@ Verilog, OpenROAD, OpenSTA and KLayout.
 | `make dft` | scan shift through every chain, the clock-gate checks and the four-state check |
 | `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks (not yet run whole) |
 | `make -C flow LEVEL-eco` | ECO on a routed level, part of `make signoff`: two rounds of repair, only the changed nets rerouted, floating rail pieces tied |
-| `make views` | hand-off views of both levels, a manifest and a read-back of each into `build/views/` (run on copies of the R08 layouts) |
+| `make views` | hand-off views of both levels, a manifest and a read-back of each into `build/views/` (run on R13a and R12, every view read back) |
