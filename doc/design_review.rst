@@ -130,3 +130,35 @@ Both are fixed in the RTL and covered by the sign-off bench.
         returns, against section 5.1 of the                     (specification, section 5.1).                        sample. Passes (sign-off bench on the RTL).
         specification.
    ===  ============================================  ========  ===================================================  ==================================================
+
+5. Findings of the interface review
+===================================
+
+Each case in which two requests meet was checked against the RTL, and
+three faults were found. The RTL is frozen, so each stands open with
+its outcome and the rule that avoids it in the interface document.
+
+.. table:: Findings of the interface review
+
+   ===  ============================================  ========  ===================================================  ==================================================
+   no.  failing case                                  severity  fix                                                  covered by and state
+   ===  ============================================  ========  ===================================================  ==================================================
+   23   A bus read of ``ACC_I_LO`` that reaches the   moderate  None in the frozen RTL. *fireworm-bpm interface*,    No bench run reads ``ACC`` while the loop runs.
+        ``adc_clk`` side within about 11 cycles of              section 2.8, gives the outcome, and software reads   Open.
+        one of the gain loop's four window-sum reads            the ``ACC`` window only while ``GAIN_EN`` is 0.
+        is served next, and its snapshot reloads the
+        sums that the loop is still taking, so the
+        coefficients of channels 2 and 3 are
+        computed from another position's sums.
+   24   ``apb_presetn`` falling in the APB cycle      minor     None in the frozen RTL. *fireworm-bpm interface*,    No bench run resets the APB side during a
+        after a request is raised lets the                      section 2.9, gives the outcome, and software writes  transfer. Open.
+        ``adc_clk`` side take the address, direction            again after an APB reset.
+        and write data that the pins carry in reset,
+        so an access that the master never issued
+        can be performed.
+   25   ``adc_rst_n`` rising while ``adc_clk`` is     minor     None in the frozen RTL. *fireworm-bpm interface*,    No bench run stops ``adc_clk``. Open.
+        stopped: the APB side stops refusing                    section 2.9, requires ``adc_clk`` to run when
+        transfers, but the ``adc_clk`` side leaves              ``adc_rst_n`` rises.
+        reset later with the request already high,
+        and the transfer is never answered.
+   ===  ============================================  ========  ===================================================  ==================================================

@@ -216,7 +216,8 @@ are given in section 2.7.
 
 Every register reads back a written value at once. The sample side takes
 each setting at a fixed point, listed below, and holds it until the next
-such point.
+such point. Every setting is one register that a write changes in a
+single cycle, so no point takes part of a written value.
 
 .. table:: When a setting is taken
 
@@ -230,7 +231,8 @@ such point.
    ``TURN_OFFSET``                   at each dwell boundary
    ``BLANK``                         at the first sample of each dwell's first turn
    ``NCO_FTW``, ``NCO_PHASE``        at the start of each sample turn
-   ``BLANK_GAIN``                    when a blanked turn's word is corrected
+   ``BLANK_GAIN``                    at the start of each sample turn, for the word of
+                                     that turn
    ``SCALE``                         at each position computation
    ``FA_SHIFT``                      at the start of each fast-acquisition block
    ``BEAM_THRESH``                   at the end of each dwell
@@ -249,17 +251,39 @@ either way, and both outcomes are correct.
    ================================================  =====================================================
    case                                              outcome
    ================================================  =====================================================
-   ``MODE``, ``DWELL`` or ``TURN_OFFSET`` written    The boundary takes the value held before the write,
-   in the cycle of a dwell boundary                  and the new value acts from the next boundary. Which
-                                                     boundary takes a write made near one is free.
-                                                     ``STATUS[1:0]`` shows the mode in force.
+   ``MODE``, ``DWELL`` or ``TURN_OFFSET`` written    A boundary at the turn start of a marker in port
+   near a dwell boundary                             cycle *m* takes the values held in cycle *m* + 1. A
+                                                     write that lands at the end of that cycle or later
+                                                     acts from the next boundary. Which boundary takes a
+                                                     write made near one is free. ``STATUS[1:0]`` shows
+                                                     the mode in force.
    ``MODE`` written between a boundary and the       The mode taken at the boundary is applied, and the
    first sample of its dwell                         write acts from the next boundary.
    ``MODE`` holds the active mode at a boundary      Nothing changes, and the mode causes no restart.
                                                      Only the value held at a boundary counts, so a mode
                                                      written and written back between two boundaries
                                                      has no effect.
-   ``BLANK_GAIN`` written during a blanked turn      The write may or may not act on that turn.
+   ``MODE`` differs from the active mode at a        The first turn of the new dwell is a restart, so
+   boundary                                          that dwell never enters the history, and
+                                                     ``STATUS[31:16]`` counts the restart.
+   ``TURN_OFFSET`` changed at a boundary             The sample turn that ends at the first sample of
+                                                     the new offset is a restart whatever its length. The
+                                                     dwell that it ends never enters the history, and
+                                                     ``STATUS[31:16]`` counts the restart.
+   ``BLANK_GAIN`` written during a sample turn       The turn keeps the gain taken at its start, and the
+                                                     write acts from the next sample turn. Only the first
+                                                     turn of a dwell is blanked, so the write first acts
+                                                     on the first turn of a later dwell.
+   ``BLANK`` and ``BLANK_GAIN`` written across a     The first turn of that dwell is blanked and scaled
+   dwell start                                       with one new and one old value, so its sum is wrong
+                                                     for that turn. Written in idle, both act together
+                                                     when processing resumes.
+   ``NCO_FTW`` and ``NCO_PHASE`` written across      That turn runs with one new and one old value.
+   the start of a sample turn                        Written in idle, both act together when processing
+                                                     resumes.
+   ``BLANK_GAIN``, ``CORR`` or ``SCALE`` written     The word in progress keeps the gain, coefficient and
+   while a word is corrected or its position         scale taken for it, and the write acts on later
+   computed                                          words.
    Mode change away from full load, or               The loop stops when the mode is applied or
    ``GAIN_EN`` written to 0, while the loop          ``GAIN_EN`` falls. A computation is dropped, and of
    computes or writes                                its 16 coefficient writes those made before the
@@ -272,8 +296,16 @@ either way, and both outcomes are correct.
    ``CORR_RE`` and ``CORR_IM`` of one entry          The dwell runs with the new real part and the old
    written across a dwell start                      imaginary part. Written in idle, both halves reach
                                                      the active bank together when processing resumes.
+   ``CORR`` read while the loop writes the           The read returns the entry before or after the
+   coefficients                                      loop's write, which is free. A ``CORR`` read always
+                                                     returns the value last written by the bus or the
+                                                     loop, which is the pending value and not
+                                                     necessarily the coefficient in use.
    ``STATUS`` read in the cycle of a missing         The read returns bit 3 as it was, and the bit stays
    marker                                            set for the next read.
+   ``STATUS``, ``CAP_PTR`` or ``PHIST_PTR`` read     The read returns the value before the change, and
+   in the cycle a field changes                      the next read returns the new value. Bit 3 of
+                                                     ``STATUS`` follows the rule above.
    ================================================  =====================================================
 
 A ``CONTROL`` write sets ``GAIN_EN`` from its bit 0 every time, so a write
@@ -287,9 +319,12 @@ request only when the ``adc_clk`` side is idle, so a bus write never
 meets a readout of the bus in progress. ``CAP_ARM`` and ``CAP_TRIGGER``
 act in every mode, and the capture writes words only in full load. The
 four captures are armed, triggered and written in step, and
-``STATUS[9:8]`` and ``CAP_PTR`` show those of channel 0. Where capture
-requests meet each other, or a readout meets a write of the same memory,
-the outcome is as follows.
+``STATUS[9:8]`` and ``CAP_PTR`` show those of channel 0. During a
+``CAPTURE``, ``HISTORY`` or ``PHIST`` read the bridge holds the readout
+gate open from the decode of the address until the read data is taken,
+whatever the mode, and an ``ACC`` read holds the history gate open in the
+same way. Where capture requests meet each other, or a readout meets a
+write of the same memory, the outcome is as follows.
 
 .. table:: Capture and readout requests that meet
 
@@ -300,54 +335,98 @@ the outcome is as follows.
    ``CAP_ARM`` while running, post or done           The capture restarts at count 0 and address 0. The
                                                      earlier words stay until they are overwritten, and
                                                      a word due in the arm's cycle is not written.
+   ``CAP_ARM`` between the reads of a readout        In full load the capture writes again from address
+                                                     0 at once, so words read after the arm can belong
+                                                     to the new capture.
    ``CAP_TRIGGER`` while idle, post or done          Ignored.
+   ``CAP_TRIGGER`` acts in the cycle of a word       The word counts as the last word before the
+   write                                             trigger, and ``CAP_POST`` more words follow.
+   ``CAP_ARM`` or ``CAP_TRIGGER`` in orbit-only or   The state changes as in full load. The words are
+   idle mode                                         written once full load returns, so a trigger moves
+                                                     the capture to post (to done when ``CAP_POST`` is 0)
+                                                     and its post words come in full load.
+   Mode change away from full load while the         The capture keeps its state and count. Words of
+   capture runs or is in post                        turns that started in full load are still written,
+                                                     and the count goes on when full load returns.
    ``CAP_POST`` written after a trigger              The post phase in progress keeps the length taken
                                                      at the trigger.
-   Capture readout while the capture writes          The write takes the SRAM cycle and the read waits
-                                                     one cycle. The read returns the word as it is after
-                                                     every write that finished before it.
-   History readout while a dwell updates it          As for capture. The order between a read and the
-                                                     dwell's read-modify-write of the same word is free.
+   Capture readout while the capture writes          The write takes the SRAM cycle and the read follows
+                                                     one cycle later, so a read of the word being
+                                                     written returns the new word.
+   History readout while a dwell updates it          The update owns the SRAM in its read and write
+                                                     cycles, and the bus read waits one cycle for either.
+                                                     The order between a read and the dwell's
+                                                     read-modify-write of the same word is free.
    Position-history readout while it writes          As for capture.
+   ``MODE`` written, or a new mode applied, during   The readout completes normally, because its gate
+   a readout                                         does not depend on the mode. The mode acts at its
+                                                     dwell start as usual.
    ``ACC`` readout while a dwell updates the sums    The snapshot holds the sums and fill count of one
                                                      dwell end. Which one (before or after the update) is
                                                      free.
    ``ACC`` readout while the gain loop reads the     The two are served in turn, the loop first when
    sums                                              both wait. The loop's reads leave the bus snapshot
-                                                     unchanged.
+                                                     unchanged. A bus ``ACC_I_LO`` read that reaches the
+                                                     ``adc_clk`` side while one of the loop's four reads
+                                                     waits or is served, or in the cycle after, is served
+                                                     next and replaces the sums that the loop is still
+                                                     loading. The loop then computes the coefficients of
+                                                     channels 2 and 3 (or of channel 3 alone) for that
+                                                     electrode from the sums of the bus read's position.
+                                                     To avoid this, software reads the ``ACC`` window
+                                                     only while ``GAIN_EN`` is 0.
    ================================================  =====================================================
 
 2.9 Reset of one domain during a transfer
 -----------------------------------------
 
 Either reset may be applied alone (*fireworm-bpm specification*,
-sections 4.2 and 4.3). When it meets a bus transfer the outcome is as
-follows.
+sections 4.2 and 4.3). When it meets a bus transfer, or when the two
+resets are released at different times, the outcome is as follows.
 
 .. table:: Reset during a transfer
 
    ================================================  =====================================================
    case                                              outcome
    ================================================  =====================================================
-   APB access while ``adc_rst_n`` is low or within   PSLVERR at once, and nothing is performed.
-   two APB cycles after it rises
+   APB access while ``adc_rst_n`` is low or within   PSLVERR after one wait state, and nothing is
+   two APB cycles after it rises                     performed.
    ``adc_rst_n`` pulses during a transfer (for       PSLVERR. Every register holds its reset value
    example a write)                                  afterwards. A request that was high across the
                                                      pulse is never performed later, however short the
                                                      pulse.
-   ``adc_rst_n`` pulses during a capture or          PSLVERR. The captures return to idle, and the SRAM
-   history read                                      contents are kept but are not read as valid data.
+   ``adc_rst_n`` pulses during a capture or          PSLVERR. The captures return to idle with
+   history read                                      ``CAP_PTR`` at 0, and every fill count is 0. The
+                                                     SRAM contents are kept, and a later read returns
+                                                     them unchanged, but no capture state points to them
+                                                     and the history never subtracts them from the
+                                                     window sums.
    ``apb_presetn`` pulses during a transfer (for     The master sees the reset, with ``apb_pready`` and
    example a capture read)                           ``apb_pslverr`` low. If the request had reached the
-                                                     ``adc_clk`` side, the operation completes there
-                                                     without an acknowledge: a write is performed, a
-                                                     read's readout gate closes as usual, and a read of
-                                                     ``STATUS`` or ``ACC_I_LO`` has its side effect
-                                                     (bit 3 cleared, new snapshot). Otherwise nothing is
-                                                     performed. Which of the two occurs is free, so
-                                                     software writes again after an APB reset.
+                                                     ``adc_clk`` side, the operation completes there and
+                                                     the bus never sees its acknowledge. A write is then
+                                                     performed, a read's readout gate closes as usual,
+                                                     and a read of ``STATUS`` or ``ACC_I_LO`` has its
+                                                     side effect (bit 3 cleared, new snapshot). Otherwise
+                                                     nothing is performed. Which of the two occurs is
+                                                     free, so software writes again after an APB reset.
+   ``apb_presetn`` falls in the APB cycle after      The ``adc_clk`` side can take the address, direction
+   the request is raised (the second cycle of the    and write data that the pins carry at the end of
+   access phase)                                     that cycle, already in reset, and perform that
+                                                     access instead of the one that the master issued.
    Transfer after ``apb_presetn`` rises              It waits until the ``adc_clk`` side is idle, then
                                                      completes normally.
+   ``adc_rst_n`` and ``apb_presetn`` released in     The order is free. Once both sides are out of reset,
+   either order                                      a transfer ends with PSLVERR until two APB cycles
+                                                     after ``adc_rst_n`` rose, and every later transfer
+                                                     completes normally.
+   ``adc_rst_n`` rises while ``adc_clk`` is          The APB side stops refusing transfers two APB
+   stopped                                           cycles later, but the ``adc_clk`` side stays in
+                                                     reset until its clock runs. A transfer started in
+                                                     between is never answered, even after ``adc_clk``
+                                                     starts, until the next ``adc_rst_n`` or
+                                                     ``apb_presetn``. ``adc_clk`` must therefore run
+                                                     when ``adc_rst_n`` rises.
    ================================================  =====================================================
 
 Beam processing, the captures and the streams are not affected by
