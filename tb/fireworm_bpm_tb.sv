@@ -1745,7 +1745,9 @@ module fireworm_bpm_tb;
                 10: read_memory(random_range(0, 8), random_range(0, 511), 2);
                 11: begin
                     wait_marker_distance(97);
-                    next_marker = last_marker + 1 + random_range(model.offset_in_use + 1, 96);
+                    // Count from this cycle, not from last_marker: after dropped markers
+                    // last_marker is whole turns behind and the marker would fall in the past.
+                    next_marker = cycle + random_range(model.offset_in_use + 1, 96);
                     if (verbose)
                         $display("early marker at cycle %0d", next_marker);
                     wait_turns(1);

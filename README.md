@@ -58,8 +58,8 @@ yet run whole from a clean checkout.
 The rows of `signoff/pending` hold back the top and the design:
 fireworm_bpm:slack, fireworm_bpm:clocks, hierarchy_skew, flat_timing,
 top_utilization, orbit_power_ratio, idle_power_ratio,
-sram_enable_bench, corr_busy_partition_port, random_marker_watchdog and
-strict_antenna_top.
+sram_enable_bench, corr_busy_partition_port, strict_antenna_top and
+acc_read_gain_loop.
 
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
