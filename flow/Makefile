@@ -109,7 +109,8 @@ place_files     = $(foreach name,scan_stitch supplies root_gates strip_bands sra
 place_settings  = SLEW_MARGIN|CAP_MARGIN|GPL_|PLACE_DENSITY|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|POST_GLOBAL_PLACE|POST_RESIZE_TCL|POST_DETAIL_PLACE_TCL|ROOT_CLOCK_GATES|SCAN_CHAINS
 place_result    = 3_1_place_gp_skip_io.odb
 
-cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_split clock_leaves corner_rc,$(SCRIPTS)/$(name).tcl)
+cts_hooks_fireworm_bpm = cts_top
+cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_split clock_leaves corner_rc $(cts_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 cts_settings    = CTS_|LEAF_GATE_SPAN|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 

@@ -131,4 +131,8 @@ export ECO_SETUP_MARGIN     = 0.15
 export ECO_HOLD_MARGIN      = 0.05
 export ECO_HOLD_CELL        = sg13g2_dlygate4sd1_1
 export ECO_PORT_BUFFER      = sg13g2_buf_1
+# Sign-off holds register clock pins to 150 ps at typical. The pin that
+# missed in R13a read 303 ps at slow in the ECO's extraction against 180
+# ps at typical in sign-off, so 0.20 ns at slow stands for about 120 ps.
+export ECO_CLOCK_PIN_SLEW   = 0.20
 export ECO_FILL_CELLS       = $(FILL_CELLS)

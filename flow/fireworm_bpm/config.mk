@@ -79,6 +79,14 @@ export CTS_PORT_SKEW_TARGET = 0.25
 # 0.46 ns of delay at slow (runs/r12_rebuild.rst).
 export CTS_REACH_CELL = sg13g2_buf_8
 
+# Delay chains ahead of the root gates are rebuilt from these cells,
+# slowest first, to within the tolerance (ns) of their arrival
+# (cts_top.tcl). At typical on R13a's routed wires a buf_8 stage gave
+# 71 ps for 11.9 uW, dlygate4sd3_1 423 ps for 7.2 uW.
+export POST_CTS_TCL        = $(HOOKS)/cts_top.tcl
+export CTS_DELAY_CELLS     = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
+export CTS_DELAY_TOLERANCE = 0.012
+
 # ---------------------------------------------------------------- routing
 # The strip's cells fill far less than the partition's, so Metal3 keeps
 # less for pin access. With half held back, global routing after the

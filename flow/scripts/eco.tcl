@@ -301,6 +301,45 @@ foreach line [split $violators "\n"] {
 }
 report_worst_slack -max -digits 3
 
+# ---------------------------------------------------------------- clock pins over the slew limit
+# A branch buffer of the top drove a register beside it and leaf buffers
+# 820 um apart, and the register's clock pin read 180 ps at typical
+# against 150 ps (R13a sign-off). The far-pin step after the tree leaves
+# such nets, since their far loads are buffers. The driver of a clock pin
+# over ECO_CLOCK_PIN_SLEW at slow takes the next drive strength. It comes
+# after the repairs, since they refuse the read parasitics once a cell of
+# a routed net has been swapped (EST-0104).
+set clock_upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max_rise])}]
+    }
+  }
+  if {$driver eq "" || $worst <= $::env(ECO_CLOCK_PIN_SLEW)} {
+    continue
+  }
+  set inst [$driver getInst]
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_buf_)([0-9]+)$} $cell -> stem size] || $size >= 16} {
+    puts [format "eco: clock net %s at %.3f ns slew, driver %s left" [$net getName] $worst $cell]
+    continue
+  }
+  set bigger $stem[expr {$size * 2}]
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  incr clock_upsized
+  puts [format "eco: clock net %s at %.3f ns slew, %s sized up to %s" [$net getName] $worst $cell $bigger]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # ---------------------------------------------------------------- legalization
 # Every cell that kept its master is locked, so that only new and resized
 # cells move and the wires at untouched pins stay valid.
@@ -425,6 +464,7 @@ foreach {label value} [list \
     "port buffers"                   $port_buffers \
     "delay cells at endpoints"       $hold_cells \
     "drivers sized up for capacitance" $upsized \
+    "clock drivers sized up for slew"  $clock_upsized \
     "nets rerouted"                  [llength $rerouted] \
     "antenna repair rounds"          $antenna_rounds \
     "routing violations"             $markers \
