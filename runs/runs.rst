@@ -43,6 +43,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R13  fireworm_bpm    GR, R13-leaf   -0.921      -27.3       -0.065      0         —      —             fe00a0a
    R13  fireworm_bpm    GR, R13c       —           —           —           4         —      —             fe00a0a
    R13  fireworm_bpm    ECO, R13a      -0.262      -0.709      +0.045      0         0      742,133       fe00a0a
+   R14  fireworm_bpm    GR, R14a       -0.67       -40.65      -0.037      0         —      —             fe230f3
+   R14  fireworm_bpm    ECO 3, R14b    -1.012      -4.487      +0.045      0         0      —             fe230f3
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -78,3 +80,8 @@ R13b and R13c with 7 and 5 strip rows fewer, stopped at global route by
 overflow, R13-leaf with its leaf gates moved before the tree, whose
 slack is the flow's after repair at global route, and R13a, the final
 top, with sign-off's slack on its ECO variant.
+The R14 rows are top trials on R13a (``runs/r14_trials.rst``): R14a from
+R13a's placement with the delay chains rebuilt, whose figures are the
+flow's global-route report and hold after repair, and R14b, a third ECO
+round on R13a's ECO variant with the clock-pin slew step, with
+sign-off's slack.
