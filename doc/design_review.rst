@@ -58,7 +58,9 @@ The first review found nine serious and eight minor faults.
                                                                                                                      chain shifts. Passes.
    8    The upper SRAM of a stacked pair had no pin   serious   History SRAM at the north edge over a band of at     Partition placement and ``flow_check`` (R08): band
         access.                                                 least 40 um, side gaps of at least 20 um beside      of 56.70 um, side gaps of 21.12 and 21.44 um,
-                                                                the capture SRAM.                                    routed without DRC or pin-access markers. Passes.
+                                                                the capture SRAM.                                    routed without DRC or pin-access markers. R12's
+                                                                                                                     routed partition: band of 56.70 um, side gaps of
+                                                                                                                     32.58 and 32.06 um, sign-off DRC clean. Passes.
    9    Orbit-only cannot reach 75% of full load      serious   Front end cut to its least. The target stands and    Mode power: orbit-only 90.2 % on the synthesized
         with turn-rate stopped functions.                       is measured.                                         netlists (R04) and 86.0 % on the routed ones (R13a,
                                                                                                                      estimate), against 75 %. Open.

@@ -112,7 +112,38 @@ on the path into ``u_magnitude/mag[3]``. A third round is therefore no
 fix for the top's setup, and the slew step runs in the ECO's first round
 of the next top run.
 
-3. Random test of the bench
+3. Lower strip with more Metal3 (R14c)
+======================================
+
+R13b's strip of 244.76 um (7 rows fewer than R13a) kept 20 overflow at
+global route, Metal3 7 and Metal5 12, all at the east SRAM's inner edge
+(``runs/r13_gate_split.rst``). The strip's cells leave most of its
+Metal3 free (48.5 % used at global route), while ``METAL3_ADJUSTMENT``
+held 35 % of its tracks back for pin access. R14c took the strip to
+244.76 um and the adjustment to 0.25, with the delay chains of R14a,
+from synthesis to global route (cores 8 to 14, 7 threads):
+
+.. table:: R14c against R13a at global route (flow's figures)
+
+   ==================================  ===============  ===============
+   figure                              R13a             R14c
+   ==================================  ===============  ===============
+   ``STRIP_ROWS``                      271.22 um        244.76 um
+   ``METAL3_ADJUSTMENT``               0.35             0.25
+   overflow, extra rounds              0, 6 rounds      0, 17 rounds
+   setup after repair (slow)           -0.441 ns        -0.418 ns
+   hold after repair (fast)            +0.060 ns        -0.308 ns
+   utilization (``flow_check``)        46.5 % (ECO)     48.3 %
+   ==================================  ===============  ===============
+
+Global route converges and the utilization reaches the floorplan
+check's 48 %. The hold left after repair is a scan input
+(``u_cfg_regs/cap_post[2]`` at SCD), for the ECO. Whether the detailed
+router clears the pin access with 10 % fewer Metal3 tracks held back is
+not known yet: R14c's route and ECO were started and had not finished
+when this record was written.
+
+4. Random test of the bench
 ===========================
 
 ``+test=random +seed=3 +cycles=150000`` stopped at the bench's watchdog
@@ -136,7 +167,7 @@ marker was dropped.
 Seeds 1 and 2 of the sign-off bench give the same log as before
 (``+verbose``, compared byte for byte). The RTL did not change.
 
-4. Requests that meet, against the RTL
+5. Requests that meet, against the RTL
 ======================================
 
 Every case of *fireworm-bpm interface*, sections 2.7 to 2.9, was read
