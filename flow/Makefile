@@ -209,12 +209,12 @@ $(1)-eco: rtl-copy
 # Slack before and after is read in sessions of their own (eco_extract.tcl).
 # The second round repairs what the routed wires of the first round's new
 # cells show: hold cells driving long nets, and hold lost once the new nets
-# are extracted.
+# are extracted. It inserts no buffers for setup.
 $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb
 	$$(call eco_run,$(1),eco_extract,eco_before,ECO_EXTRACT_DB=../base/6_final ECO_EXTRACT_NAME=eco_before)
-	$$(call eco_run,$(1),eco,eco,ECO_SOURCE=../base/6_final ECO_PARASITICS=eco_before ECO_REPORT=eco)
+	$$(call eco_run,$(1),eco,eco,ECO_SOURCE=../base/6_final ECO_PARASITICS=eco_before ECO_REPORT=eco ECO_SETUP_BUFFERING=1)
 	$$(call eco_run,$(1),eco_extract,eco_round,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_round)
-	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2)
+	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2 ECO_SETUP_BUFFERING=0)
 	$$(call eco_run,$(1),eco_extract,eco_after,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_after)
 
 # The variant's constraints are the base's, under the final name that the

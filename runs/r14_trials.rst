@@ -69,7 +69,7 @@ The power of the always-on cells is ``report_power -instances`` at
 typical on the tree database with placement parasitics, so it is an
 estimate. The 0.645 mW that came out would bring idle to about (9.59 -
 0.645) / (60.45 - 0.645) = 14.95 % of full load, just inside the target.
-The 34 delay buffers at the ends of the chains, and those alone on their
+The delay buffers at the ends of the chains, and those alone on their
 net, are still ``buf_8``. Setup at global route is 0.14 ns worse than
 R13a's. Its worst path, ``u_position/state[0]`` to
 ``u_position/rem[26]``, is R13a's worst at that point (to ``rem[25]``)
@@ -78,6 +78,33 @@ same point to -0.262 ns. Hold needed more repair than R13a's. A likely
 cause, not measured here, is that the delay cells scale from slow to
 fast unlike the buffers, so the rebuilt branches move against the others
 at the fast corner.
+
+R14a was then routed and taken through the ECO (7 threads on any free
+core, at low priority beside the release run):
+
+.. table:: R14a after routing (ECO's own extraction, slow corner scaled)
+
+   ==================  ==========================  ==========================
+   stage               R13a                        R14a
+   ==================  ==========================  ==========================
+   ECO, before         -1.121 / -0.099 ns          -0.990 / -0.182 ns
+   ECO, round 1        -0.297 / +0.040 ns          -0.287 / -0.015 ns
+   ECO, round 2        -0.262 / +0.050 ns          -3.307 / +0.061 ns
+   round 2, no setup   —                           -0.336 / +0.060 ns
+   buffers
+   ==================  ==========================  ==========================
+
+Hold is given at slow; at fast R14a ended at +0.037 ns. The first
+second round inserted 211 cells and ended at -3.307 ns once routed: its
+setup repair had strung about 50 ``buf_1`` rebuffers in series on the
+paths into ``u_gain_loop/g_part[*].rem_reg``, the fault that R14b met
+in ``u_magnitude`` (section 2). The second round now repairs setup
+without inserting buffers (``ECO_SETUP_BUFFERING`` 0, ``flow/Makefile``).
+Run again that way, it read -0.206 ns on its estimate of the changed
+nets and -0.336 ns routed, 0.05 ns worse than its first round. The flow already
+removes such chains after placement and after the tree
+(``buffer_chains.tcl``), but the ECO cannot, since the repairs refuse
+read parasitics once a routed net has been edited.
 
 2. Clock-pin slew in the ECO (R14b)
 ===================================

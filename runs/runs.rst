@@ -44,6 +44,7 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R13  fireworm_bpm    GR, R13c       —           —           —           4         —      —             fe00a0a
    R13  fireworm_bpm    ECO, R13a      -0.262      -0.709      +0.045      0         0      742,133       fe00a0a
    R14  fireworm_bpm    GR, R14a       -0.67       -40.65      -0.037      0         —      —             fe230f3
+   R14  fireworm_bpm    ECO, R14a      -0.336      -0.907      +0.037      0         0      —             this
    R14  fireworm_bpm    ECO 3, R14b    -1.012      -4.487      +0.045      0         0      —             fe230f3
    R14  fireworm_bpm    GR, R14c       -0.69       -32.13      -0.308      0         —      —             fe230f3
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
@@ -83,7 +84,8 @@ slack is the flow's after repair at global route, and R13a, the final
 top, with sign-off's slack on its ECO variant.
 The R14 rows are top trials on R13a (``runs/r14_trials.rst``): R14a from
 R13a's placement with the delay chains rebuilt, whose figures are the
-flow's global-route report and hold after repair, and R14b, a third ECO
+flow's global-route report and hold after repair, then the ECO's own
+extraction after its second round without setup buffers, and R14b, a third ECO
 round on R13a's ECO variant with the clock-pin slew step, with
 sign-off's slack, and R14c from synthesis with a strip of 244.76 um and
 ``METAL3_ADJUSTMENT`` 0.25, set for that run only, whose figures are the

@@ -222,9 +222,16 @@ report_worst_slack -min -digits 3
 # Removing a buffer merges two routed nets, and incremental global routing
 # stopped on the merged net of the top with GRT-0703, so setup repair
 # keeps every buffer.
+#
+# On the few hard paths left for a later round, rebuffering strung 30 to
+# 50 buf_1 cells in series (u_gain_loop, u_magnitude), which the estimate
+# of the new nets read as a gain and the routed wires as 1 to 3 ns lost
+# (runs/r14_trials.rst). A round with ECO_SETUP_BUFFERING at 0 therefore
+# repairs setup by sizing, pin swaps and cloning alone.
+set buffering [expr {$::env(ECO_SETUP_BUFFERING) ? {} : {-skip_buffering}}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal
+  -skip_buffer_removal {*}$buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
 # Hold cells put at the driver of a long net drive the whole wire, which
