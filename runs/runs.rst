@@ -44,7 +44,7 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R13  fireworm_bpm    GR, R13c       —           —           —           4         —      —             fe00a0a
    R13  fireworm_bpm    ECO, R13a      -0.262      -0.709      +0.045      0         0      742,133       fe00a0a
    R14  fireworm_bpm    GR, R14a       -0.67       -40.65      -0.037      0         —      —             fe230f3
-   R14  fireworm_bpm    ECO, R14a      -0.336      -0.907      +0.037      0         0      —             this
+   R14  fireworm_bpm    ECO, R14a      -0.336      -0.907      +0.037      0         0      —             aae9388
    R14  fireworm_bpm    ECO 3, R14b    -1.012      -4.487      +0.045      0         0      —             fe230f3
    R14  fireworm_bpm    GR, R14c       -0.69       -32.13      -0.308      0         —      —             fe230f3
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
