@@ -106,6 +106,27 @@ removes such chains after placement and after the tree
 (``buffer_chains.tcl``), but the ECO cannot, since the repairs refuse
 read parasitics once a routed net has been edited.
 
+The mode powers of R14a's routed top with R12's partition
+(``scripts/power/mode_power.sh``, typical corner, the flow's extracted
+parasitics, an estimate) are given below against R13a's, which the
+release run measured again.
+
+.. table:: Mode powers, R13a against R14a (typical, estimate)
+
+   ==================================  ===============  ===============
+   figure                              R13a             R14a
+   ==================================  ===============  ===============
+   full load, standard cells           60.453 mW        59.877 mW
+   orbit-only, standard cells          52.741 mW        52.147 mW
+   idle, standard cells                9.589 mW         8.947 mW
+   idle over full load (cells)         15.9 %           14.9 %
+   orbit-only over full load           86.0 %           85.8 %
+   ==================================  ===============  ===============
+
+Idle fell by 0.642 mW, as the estimate on the tree database gave, and
+its ratio meets the 15 % target. R14a has not been through sign-off, and
+its setup is 0.07 ns worse than R13a's.
+
 2. Clock-pin slew in the ECO (R14b)
 ===================================
 

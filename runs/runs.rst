@@ -45,6 +45,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R13  fireworm_bpm    ECO, R13a      -0.262      -0.709      +0.045      0         0      742,133       fe00a0a
    R14  fireworm_bpm    GR, R14a       -0.67       -40.65      -0.037      0         —      —             fe230f3
    R14  fireworm_bpm    ECO, R14a      -0.336      -0.907      +0.037      0         0      —             aae9388
+   REL  bpm_channel     make signoff   +0.138      0.000       +0.049      0         0      441,449       d0db8fd
+   REL  fireworm_bpm    make signoff   -0.262      -0.709      +0.045      0         0      742,133       d0db8fd
    R14  fireworm_bpm    ECO 3, R14b    -1.012      -4.487      +0.045      0         0      —             fe230f3
    R14  fireworm_bpm    GR, R14c       -0.69       -32.13      -0.308      0         —      —             fe230f3
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
@@ -90,3 +92,6 @@ round on R13a's ECO variant with the clock-pin slew step, with
 sign-off's slack, and R14c from synthesis with a strip of 244.76 um and
 ``METAL3_ADJUSTMENT`` 0.25, set for that run only, whose figures are the
 flow's global-route report and hold after repair.
+The REL rows are release 1.0, one ``make signoff`` on a clean checkout
+of ``d0db8fd`` (``runs/rel_1_0.rst``), with sign-off's figures; they
+equal R12's and R13a's.

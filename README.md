@@ -21,7 +21,8 @@ by their plusargs. The partition's figures come from R12 (commit
 `5233896`, `runs/r12_rebuild.rst`), rebuilt by `make` from the committed
 scripts, and the top's from R13a (commit `fe00a0a`,
 `runs/r13_gate_split.rst`), built by `make` from synthesis against R12's
-partition views.
+partition views. Release 1.0's `make signoff` on a clean checkout
+rebuilt both and gave the same figures (`runs/rel_1_0.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
@@ -32,10 +33,10 @@ partition views.
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
 | last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
-| idle power | at most 15 % of full load (cells) | 15.9 % (estimate, final netlists with extracted parasitics; R08 25.5 %), **open**; 1.47 mW of it in the top's delay buffers ahead of its root gates | R13a, `doc/power.rst` |
+| idle power | at most 15 % of full load (cells) | 15.9 % (estimate, final netlists with extracted parasitics; R08 25.5 %), **open**; 1.47 mW of it in the top's delay buffers ahead of its root gates. After the release, R14a's rebuilt delay chains give 14.9 % on its routed top (estimate, not signed off) | R13a, R14a, `doc/power.rst` |
 | orbit-only power | at most 75 % of full load | 86.0 % (estimate, as above), **open** | R13a, `doc/power.rst` |
 | flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12, R13a |
-| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 46.5 % (**open**; strips 5 and 7 rows lower overflowed at global route) (`flow_check`) | R12, R13a |
+| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 46.5 % (**open**; strips 5 and 7 rows lower overflowed at global route) (`flow_check`); after the release, R14c's strip 7 rows lower with more Metal3 routes globally at 48.3 %, not yet routed | R12, R13a, R14c |
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,199.96 um (8,091,981 um2, 1.67:1) | R13a |
 | channels between partitions | at most 40 um | 39.84 um each | R13a |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
@@ -46,35 +47,35 @@ partition views.
 
 ## State
 
-The design is not signed off, and release 1.0 has not been made. The
-partition `bpm_channel` is signed off on its R12 layout, run again under
-the current RTL and bench, which the position history's change touched
-(`SIGNOFF PASS bpm_channel: 28 passed`, `runs/r13_gate_split.rst`). The
-top's sign-off on R13a, run after it, ends `SIGNOFF OPEN fireworm_bpm:
-28 passed; open: slack, clocks`: drc, lvs, electrical, levels, power
-(57.87 mW) and ir pass, setup misses by 0.262 ns on 8 endpoints, and one
-clock pin reads 180 ps against 150 ps at typical. No `make signoff` has
-yet run whole from a clean checkout.
+Release 1.0 is commit `d0db8fd`. One `make signoff` on a clean checkout
+of it, with an empty build folder, rebuilt both levels to GDS with their
+ECOs in 4 h 45 min and gave `SIGNOFF PASS bpm_channel: 28 passed` and
+`SIGNOFF OPEN fireworm_bpm: 28 passed; open: slack, clocks`, reproducing
+R12 and R13a figure for figure (`runs/rel_1_0.rst`). Of the project's
+checks, scan, the four-state check, gating and the partition's floorplan
+pass, and the top's utilization, flat timing and the mode powers fail.
+**The design is not signed off.** The top misses setup by 0.262 ns on 8
+endpoints, and one clock pin reads 180 ps against 150 ps at typical.
 The rows of `signoff/pending` hold back the top and the design:
 fireworm_bpm:slack, fireworm_bpm:clocks, hierarchy_skew, flat_timing,
 top_utilization, orbit_power_ratio, idle_power_ratio,
 sram_enable_bench, corr_busy_partition_port, strict_antenna_top and
 acc_read_gain_loop.
 
+After the release (R14, `runs/r14_trials.rst`), the top's delay chains
+ahead of its root gates are rebuilt from delay cells (idle 14.9 % on
+R14a's routed top, an estimate), the ECO sizes up the driver of a clock
+pin over the slew limit (sign-off's clock group passes with it on R14b,
+123 ps), and the ECO's second round inserts no setup buffers, since its
+repair had strung up to 50 buffers in series. The bench's random test
+was fixed, and a review of the interface against the RTL found three
+faults (design review rows 23 to 25). These changes have not yet run in
+a whole `make signoff`, and the top's setup is still open (R14a -0.336
+ns after its ECO).
+
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
 passes 12 of 12 runs on the current RTL.
-
-R12 rebuilt both levels by `make` after the build folder was lost, with
-the top's TopMetal1 trunk pairs centred in the channels. R13 split the
-position history's data and command gates per SRAM: one gate had clocked
-registers 3.6 mm apart, and its tree was the one to which the tree
-builder delayed every other branch. The top's register latencies fell
-from 3.45-4.77 to 3.30-4.44 ns at slow, the skew across the hierarchy
-from 1.858 to 1.721 ns, and flat setup and hold from -0.286 and
--0.212 ns to -0.188 and -0.055 ns. Two lower strips overflowed at global
-route, and moving leaf gates to their registers did not shorten the
-tree (`runs/r13_gate_split.rst`).
 
 ## Layout of the repository
 
@@ -104,6 +105,6 @@ Verilog, OpenROAD, OpenSTA and KLayout.
 | `make place-channel`, `make place-top` | flow through detailed placement at each level |
 | `make power` | mode powers and clock-gating share from gate-level activity |
 | `make dft` | scan shift through every chain, the clock-gate checks and the four-state check |
-| `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks (not yet run whole) |
+| `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks (4 h 45 min for release 1.0) |
 | `make -C flow LEVEL-eco` | ECO on a routed level, part of `make signoff`: two rounds of repair, only the changed nets rerouted, floating rail pieces tied |
 | `make views` | hand-off views of both levels, a manifest and a read-back of each into `build/views/` (run on R13a and R12, every view read back) |
