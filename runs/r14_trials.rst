@@ -186,10 +186,11 @@ from synthesis to global route (cores 8 to 14, 7 threads):
 
 Global route converges and the utilization reaches the floorplan
 check's 48 %. The hold left after repair is a scan input
-(``u_cfg_regs/cap_post[2]`` at SCD), for the ECO. Whether the detailed
-router clears the pin access with 10 % fewer Metal3 tracks held back is
-not known yet: R14c's route and ECO were started and had not finished
-when this record was written.
+(``u_cfg_regs/cap_post[2]`` at SCD), for the ECO. The detailed router
+then cleared the pin access with 10 % fewer Metal3 tracks held back:
+20,520, 3,874, 3,221, 22 and 0 markers (R13a 18,954 to 0), and two
+antenna rounds routed clean, in 57 minutes at low priority. R14c's ECO
+had not finished when this record was written.
 
 4. Random test of the bench
 ===========================

@@ -36,7 +36,7 @@ rebuilt both and gave the same figures (`runs/rel_1_0.rst`).
 | idle power | at most 15 % of full load (cells) | 15.9 % (estimate, final netlists with extracted parasitics; R08 25.5 %), **open**; 1.47 mW of it in the top's delay buffers ahead of its root gates. After the release, R14a's rebuilt delay chains give 14.9 % on its routed top (estimate, not signed off) | R13a, R14a, `doc/power.rst` |
 | orbit-only power | at most 75 % of full load | 86.0 % (estimate, as above), **open** | R13a, `doc/power.rst` |
 | flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12, R13a |
-| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 46.5 % (**open**; strips 5 and 7 rows lower overflowed at global route) (`flow_check`); after the release, R14c's strip 7 rows lower with more Metal3 routes globally at 48.3 %, not yet routed | R12, R13a, R14c |
+| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 46.5 % (**open**; strips 5 and 7 rows lower overflowed at global route) (`flow_check`); after the release, R14c's strip 7 rows lower with more Metal3 reaches 48.3 % at global route and routes with 0 markers, its ECO not yet run | R12, R13a, R14c |
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,199.96 um (8,091,981 um2, 1.67:1) | R13a |
 | channels between partitions | at most 40 um | 39.84 um each | R13a |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
