@@ -105,19 +105,19 @@ floorplan_files    = $(CURDIR)/pin_order.cfg $(floorplan_views_$(1)) \
 floorplan_settings = REMOVE_ABC_BUFFERS|STRIP_ROWS|STRIP_BAND_DENSITY|TARGET_UTILIZATION|ROUTED_|CORE_ASPECT|CHANNEL_WIDTH|SIDE_MARGIN|[A-Z_]*FLOORPLAN_TCL|PIN_ORDER_FILE|MAKE_TRACKS|TAPCELL_TCL|MACRO_|PDN_TCL|FOOTPRINT_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER
 floorplan_result   = 2_1_floorplan.odb
 
-place_files     = $(foreach name,scan_stitch supplies root_gates strip_bands sram_regs place_repair corner_rc,$(SCRIPTS)/$(name).tcl)
+place_files     = $(foreach name,scan_stitch supplies root_gates strip_bands sram_regs place_repair buffer_chains corner_rc,$(SCRIPTS)/$(name).tcl)
 place_settings  = SLEW_MARGIN|CAP_MARGIN|GPL_|PLACE_DENSITY|CELL_PAD_IN_SITES_GLOBAL_PLACEMENT|POST_GLOBAL_PLACE|POST_RESIZE_TCL|POST_DETAIL_PLACE_TCL|ROOT_CLOCK_GATES|SCAN_CHAINS
 place_result    = 3_1_place_gp_skip_io.odb
 
 cts_hooks_fireworm_bpm = cts_top
-cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_split clock_leaves corner_rc $(cts_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
+cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_split clock_leaves buffer_chains corner_rc $(cts_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 cts_settings    = CTS_|LEAF_GATE_SPAN|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 
 grt_hooks_bpm_channel  = route_prepare corner_rc
 grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules corner_rc
 grt_files       = $(foreach name,routing_layers $(grt_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
-grt_settings    = METAL3_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
+grt_settings    = METAL3_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|[A-Z_]*_GLOBAL_ROUTE_TCL|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
 grt_result      = 5_1_grt.odb
 
 route_files     =

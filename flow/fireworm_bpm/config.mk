@@ -39,8 +39,11 @@ export SIDE_MARGIN         = 40.0
 # 8,115,000 um2 (about 3,678 x 2,200 um). One row less (271.22 um) takes
 # the top from 47.99 % to about 48.4 % of its core outside the partitions
 # (R11 flow_check, target 52 % within 4 points) and keeps all but 0.7 % of
-# the strip's horizontal tracks.
-export STRIP_ROWS          = 271.22
+# the strip's horizontal tracks. Seven rows fewer (244.76 um) left 20
+# overflow at the east SRAM's inner edge with 35 % of Metal3 held back
+# (R13b); with 25 % held back (METAL3_ADJUSTMENT below) global routing
+# converged without overflow at 48.3 % (R14c flow_check, runs/r14_trials.rst).
+export STRIP_ROWS          = 244.76
 
 # ---------------------------------------------------------------- placement
 # Global placement may fill the rows above each top SRAM to 60 % of their
@@ -90,8 +93,11 @@ export CTS_DELAY_TOLERANCE = 0.012
 # ---------------------------------------------------------------- routing
 # The strip's cells fill far less than the partition's, so Metal3 keeps
 # less for pin access. With half held back, global routing after the
-# tree kept 107 overflow at the SRAMs' inner edges after 30 rounds.
-export METAL3_ADJUSTMENT = 0.35
+# tree kept 107 overflow at the SRAMs' inner edges after 30 rounds. The
+# strip's cells use under half of its Metal3 (48.5 % at R13b's global
+# route), and with 25 % held back the lower strip of R14c converged
+# without overflow and its detailed route ended with 0 markers.
+export METAL3_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # The routed partition's obstructions, and antenna diodes at the partition

@@ -232,6 +232,72 @@ set buffering [expr {$::env(ECO_SETUP_BUFFERING) ? {} : {-skip_buffering}}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffer_removal {*}$buffering
+
+# In a round with buffering, the rebuffer cells that this round strung in
+# series are taken out again before any wire is routed, and the repair goes
+# on by sizing, pin swaps and cloning. R13a's routed top kept 15 new buf_1
+# cells in series ahead of u_magnitude/mag[16] (1.6 ns), and the path
+# missed by 0.086 ns. Only new cells are removed, so no routed net is
+# merged. The routed database's own chains stay: on R14c's top they are
+# the global route's repeaters on wires across the strip, and taking its
+# 199 chain cells out at global route took setup from -0.418 to -1.198 ns,
+# and repair without buffering back only to -0.946 ns (R15a).
+proc eco_new_rebuffer {inst} {
+  expr {$inst ne "" && ![info exists ::master([$inst getName])]
+        && [string match rebuffer* [lindex [split [$inst getName] /] end]]}
+}
+proc eco_single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}
+}
+set chain_cells {}
+if {$::env(ECO_SETUP_BUFFERING)} {
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    if {![eco_new_rebuffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set load [eco_single_load $net]
+    if {[eco_new_rebuffer $load]} {
+      dict set next $inst $load
+      dict set has_previous $load 1
+    }
+  }
+  dict for {first load} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    set inst $first
+    while {[dict exists $next $inst]} {
+      set inst [dict get $next $inst]
+      lappend chain $inst
+    }
+    if {[llength $chain] >= 3} {
+      foreach inst $chain {
+        lappend chain_cells [$inst getName]
+      }
+    }
+  }
+  puts "eco: [llength $chain_cells] new rebuffer cells in chains of three and more"
+  # An empty list would make remove_buffers strip every buffer.
+  if {[llength $chain_cells]} {
+    remove_buffers {*}$chain_cells
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -skip_buffer_removal -skip_buffering
+  }
+  report_worst_slack -max -digits 3
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 
 # Hold cells put at the driver of a long net drive the whole wire, which
@@ -469,6 +535,7 @@ foreach {label value} [list \
     "cells locked in legalization"   $locked \
     "supply rail pieces tied"        $rails \
     "port buffers"                   $port_buffers \
+    "new rebuffer chain cells removed" [llength $chain_cells] \
     "delay cells at endpoints"       $hold_cells \
     "drivers sized up for capacitance" $upsized \
     "clock drivers sized up for slew"  $clock_upsized \
