@@ -2,9 +2,9 @@
 .. r15_eco_chains.rst       R15, rebuffer chains at global route and in the ECO
 .. ======================================================================
 
-==============================================
+===============================================
 R15: rebuffer chains, and R14c's top signed off
-==============================================
+===============================================
 
 R15 starts from R14c's routed top (``runs/r14_trials.rst``, section 3:
 strip of 244.76 um, ``METAL3_ADJUSTMENT`` 0.25, delay chains rebuilt
@@ -143,3 +143,85 @@ form ``PRE_GLOBAL_ROUTE_TCL`` were no input of the global-route stage's
 hash. Both are inputs now. Their content did not change, so the stamps
 of the copies used here were written anew rather than the stages run
 again.
+
+6. Sign-off of R15b and the project's checks
+============================================
+
+R15b's ECO variant was signed off against R12's partition, whose own
+sign-off ran again first with the bench of ``4673914`` (both from a
+``/var/cache`` copy of the working tree of ``973a19e``, so the lock
+group reads N/A; ``signoff run signoff/bpm_channel.toml -j 7``, then
+``signoff run signoff/fireworm_bpm.toml --record -j 7``):
+
+.. code-block:: text
+
+   SIGNOFF PASS bpm_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   PASS  clocks       16 of 16 items passed
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.042485 ns (at least 0), u_apb_bridge/addr[4]$_DFF_P_/Q
+         to u_cfg_regs/reg_rdata[10]$_DFF_PN0_/D; 5 of 13627 endpoints miss, by 0.1573 ns in all
+   SIGNOFF OPEN fireworm_bpm (not signed off): 28 passed; open: slack; not applicable: lock, frozen, rebuilt, faults, record
+
+The partition's figures equal R12's (setup +0.138 ns, hold +0.049 ns,
+441,449 um2). A first top run without ``--record`` failed its record
+group on the figures that moved (setup -0.042 against -0.262 ns, power
+56.58 against 57.87 mW) and its clock group on the pending row
+``fireworm_bpm:clocks``, under which nothing failed any more; the row
+was taken out and the figures recorded. Sign-off's slack equals the
+ECO's own extraction (-0.042 / -0.157 ns).
+
+The worst path (slow corner, sign-off's ``setup.rpt``):
+
+.. code-block:: text
+
+   Fanout   Cap      Slew     Delay      Time   Description
+        1   5.9070   0.0601   0.3509    4.6409 v u_apb_bridge/addr[4]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        ...
+        1   8.7295   0.1254   0.1563    8.1512 v u_cfg_regs/_1567_/Y (sg13g2_a21oi_1)
+        2  78.7860   0.2694   0.5844    8.7356 v u_cfg_regs/_1568_/X (sg13g2_or4_2)
+        1  86.8506   1.3167   1.1800    9.9157 ^ u_cfg_regs/_2251_/Y (sg13g2_o21ai_1)
+        1  78.7657   1.5376   1.7637   11.6794 v u_cfg_regs/_2255_/Y (sg13g2_nand4_1)
+                     1.5379   0.0196   11.6990 v u_cfg_regs/reg_rdata[10]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                       -0.6614 library setup time
+                                       -0.0425 slack (VIOLATED)
+
+The read multiplexer's last two cells each drive about 80 fF of wire,
+and the kit has no larger size of either. The other four endpoints are
+``u_gain_loop/num_re[48]`` and ``num_im[48]`` and ``u_magnitude/mag[11]``
+and ``mag[20]``, behind the global route's repeater chains.
+
+.. table:: The project's checks on R15b (cores 7, 13 and 14)
+
+   ==================================  ============================================  ========
+   check                               figure                                        result
+   ==================================  ============================================  ========
+   top floorplan (``flow_check``)      utilization 48.7 % (target 52 %)              pass
+   scan shift (``scan_shift.sh``)      21 chains, 10 of 10 listed flops unscanned    pass
+   clock gates (``gate_check.sh``)     5,825 of 6,173 flops behind a gate            pass
+   flat timing (``flat_timing.sh``)    skew 2.118 ns, setup -0.108, hold -0.100      fail
+   mode powers (``mode_power.sh``)     idle 14.3 %, orbit-only 85.5 %                fail
+   grid margin (``grid_margin.py``)    VDD 1.460 %, VSS 1.367 % at 1.25 x            within
+   ==================================  ============================================  ========
+
+The mode powers are estimates at the typical corner, from the routed
+netlists of both levels with their extracted parasitics: full load
+60.06 mW, orbit-only 51.36 mW, idle 8.45 mW (R13a 61.36, 52.75 and
+9.59 mW). Sign-off's own power figure is 56.58 mW at the workload. The
+grid margin scales sign-off's drops at the top (VDD 1.033 %, VSS
+0.967 %) and in the partition (0.067 %, 0.062 %) to 1.25 times the full
+load and sums them.
+
+Flat timing on both routed netlists reads the top's own adc_clk
+registers from 3.355 to 5.002 ns at slow and the partitions' from 3.131
+to 3.876 ns, 1.871 ns in all. Its setup misses are ``u_gain_loop``'s
+``num_re[48]`` and ``num_im[48]`` and ``u_magnitude``'s ``mag[20]`` and
+``mag[23]``, its hold misses at fast lie on paths from the partitions
+into ``g_port[1]`` and ``g_port[2].u_port_regs`` (``res_q_q[2]`` -0.10 ns,
+``word_i_q[10]`` -0.04 ns), which sign-off passes on the partition's
+views.
+
+On R14c's routed top before its ECO, the top's adc_clk registers
+arrive from 3.64 to 5.48 ns (6,077 registers, slow, extraction of
+``eco_before``), those behind ``u_position_gate`` alone from 3.72 to
+5.48 ns. Each group behind one delay buffer spans little (under
+0.05 ns for most), and the groups' means lie between 3.70 and 4.96 ns.

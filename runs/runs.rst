@@ -49,6 +49,11 @@ with ideal clocks and placement parasitics until the clock tree exists.
    REL  fireworm_bpm    make signoff   -0.262      -0.709      +0.045      0         0      742,133       d0db8fd
    R14  fireworm_bpm    ECO 3, R14b    -1.012      -4.487      +0.045      0         0      —             fe230f3
    R14  fireworm_bpm    GR, R14c       -0.69       -32.13      -0.308      0         —      —             fe230f3
+   R15  fireworm_bpm    GR, R15a       -0.946      -111.7      -0.005      —         —      —             df23039
+   R15  bpm_channel     sign-off       +0.138      0.000       +0.049      0         0      441,449       973a19e
+   R15  fireworm_bpm    ECO, R15c      -0.716      -2.901      +0.047      0         0      —             df23039
+   R15  fireworm_bpm    ECO, R15b      -0.042      -0.157      +0.042      0         0      742,581       973a19e
+   R15  fireworm_bpm    ECO 3, R15d    -0.074      -0.095      +0.053      0         0      —             973a19e
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -95,3 +100,12 @@ flow's global-route report and hold after repair.
 The REL rows are release 1.0, one ``make signoff`` on a clean checkout
 of ``d0db8fd`` (``runs/rel_1_0.rst``), with sign-off's figures; they
 equal R12's and R13a's.
+The R15 rows start from R14c's routed top (``runs/r15_eco_chains.rst``):
+R15a, the repeater chains taken out at global route, with the flow's
+figures after its repair by sizing, stopped there; the partition's
+sign-off with the bench of ``4673914``, on R12's partition, which the
+ECO of ``973a19e`` leaves byte for byte as it was; R15c, the ECO of
+``df23039``, and R15d, a third round on R15b, with the ECO's own
+extraction; and R15b, the ECO of ``973a19e``, with sign-off's figures.
+The commit of R15a and R15c is that of their unchanged scripts; R15a's
+hook itself was never committed.
