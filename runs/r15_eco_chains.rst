@@ -122,6 +122,13 @@ read -0.028 ns on its estimate; routed and extracted it read -0.074 ns
 (TNS -0.095 ns), worse than the second round's -0.042 ns. The flow keeps
 two rounds.
 
+A variant of the first round that keeps the first cell of each chain and
+takes out only the rest (R15e, a copy, never committed) removed 150
+cells. Its first round read -0.111 ns (TNS -0.146 ns) once routed and
+extracted, and its second round -0.109 ns (TNS -0.318 ns), hold +0.094
+ns at slow and +0.050 ns at fast, all in the ECO's own extraction: worse
+than R15b, so the whole chain is taken out.
+
 4. The partition under the new ``eco.tcl``
 ==========================================
 

@@ -54,6 +54,7 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R15  fireworm_bpm    ECO, R15c      -0.716      -2.901      +0.047      0         0      —             df23039
    R15  fireworm_bpm    ECO, R15b      -0.042      -0.157      +0.042      0         0      742,581       973a19e
    R15  fireworm_bpm    ECO 3, R15d    -0.074      -0.095      +0.053      0         0      —             973a19e
+   R15  fireworm_bpm    ECO, R15e      -0.109      -0.318      +0.050      0         0      —             973a19e
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -105,7 +106,7 @@ R15a, the repeater chains taken out at global route, with the flow's
 figures after its repair by sizing, stopped there; the partition's
 sign-off with the bench of ``4673914``, on R12's partition, which the
 ECO of ``973a19e`` leaves byte for byte as it was; R15c, the ECO of
-``df23039``, and R15d, a third round on R15b, with the ECO's own
-extraction; and R15b, the ECO of ``973a19e``, with sign-off's figures.
-The commit of R15a and R15c is that of their unchanged scripts; R15a's
-hook itself was never committed.
+``df23039``, R15d, a third round on R15b, and R15e, a first round that
+keeps each chain's first cell, with the ECO's own extraction; and R15b, the ECO of ``973a19e``, with sign-off's figures.
+The commit of R15a, R15c and R15e is that of their unchanged scripts;
+R15a's hook and R15e's variant of ``eco.tcl`` were never committed.
