@@ -241,15 +241,29 @@ ABSTRACT_STAGE  ?= $(if $(wildcard $(CHANNEL_RESULTS)/6_final.odb),6_abstract,$(
 # driving cell of the clock port into every arc, which would hide hold at
 # the top.
 # The ECO variant is the partition's final result once it exists.
+#
+# Each corner's view is written from that corner's parasitics, as sign-off
+# reads them: the ECO's last extraction with 12 % more wire capacitance at
+# slow and 12 % less at fast (eco_extract.tcl), and the kit's extraction
+# at typ. ORFS's abstract step reads one SPEF, 6_abstract.spef, which is
+# linked to the corner's file before each session. Up to 982a14d every
+# view was written from the typical extraction, so the fast view's
+# clock-to-output was too long and hid hold misses at the top.
 CHANNEL_ECO = $(call eco_results,bpm_channel)
 CHANNEL_FINAL_DIR = $(if $(wildcard $(CHANNEL_ECO)/6_final.odb),../eco,.)
+ABSTRACT_SPEF_slow = eco_after.slow.spef
+ABSTRACT_SPEF_fast = eco_after.fast.spef
+ABSTRACT_SPEF_typ  = 6_final.spef
 $(CHANNEL_RESULTS)/6_abstract.odb: $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.sdc $(wildcard $(CHANNEL_ECO)/6_final.odb)
+	$(foreach corner,$(ABSTRACT_CORNERS),test -s $(CHANNEL_RESULTS)/$(CHANNEL_FINAL_DIR)/$(ABSTRACT_SPEF_$(corner)) \
+	  || { echo "abstract: no $(corner) parasitics $(CHANNEL_FINAL_DIR)/$(ABSTRACT_SPEF_$(corner))"; exit 1; }$(newline))
 	ln -sf $(CHANNEL_FINAL_DIR)/6_final.odb $@
-	ln -sf $(CHANNEL_FINAL_DIR)/6_final.spef $(CHANNEL_RESULTS)/6_abstract.spef
 	grep -v '^set_driving_cell' $(CHANNEL_RESULTS)/6_final.sdc > $(CHANNEL_RESULTS)/6_abstract.sdc
 
+abstract_spef = $(if $(filter 6_abstract,$(ABSTRACT_STAGE)),ln -sfn $(CHANNEL_FINAL_DIR)/$(ABSTRACT_SPEF_$(1)) $(CHANNEL_RESULTS)/6_abstract.spef &&)
+
 bpm_channel-abstract: $(if $(filter 6_abstract,$(ABSTRACT_STAGE)),$(CHANNEL_RESULTS)/6_abstract.odb)
-	$(foreach corner,$(ABSTRACT_CORNERS),$(call orfs,bpm_channel,do-generate_abstract CORNERS=$(corner) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)) &&) true
+	$(foreach corner,$(ABSTRACT_CORNERS),$(call abstract_spef,$(corner)) $(call orfs,bpm_channel,do-generate_abstract CORNERS=$(corner) ABSTRACT_SOURCE=$(ABSTRACT_STAGE)) &&) true
 
 $(CHANNEL_RESULTS)/bpm_channel_typ.lib:
 	$(MAKE) bpm_channel-abstract

@@ -37,10 +37,26 @@ mkdir -p "$work/run"
 run=$work/run
 
 # ---------------------------------------------------------------- partition
+# Each corner is timed on that corner's parasitics, as sign-off reads
+# them: the ECO's last extraction with 12 % more wire capacitance at slow
+# and 12 % less at fast (flow/scripts/eco_extract.tcl). A level without
+# them, a base variant, is read from the kit's typical extraction at both
+# corners, and the report says so.
+corner_spef() {
+    local dir=$1 corner=$2
+    if [ -s "$dir/eco_after.$corner.spef" ]; then
+        echo "$dir/eco_after.$corner.spef"
+    else
+        echo "$dir/6_final.spef"
+    fi
+}
 channel_netlist=$channel_results/6_final.v
-channel_spef=$channel_results/6_final.spef
 [ -s "$channel_netlist" ] || fail "no partition netlist $channel_netlist"
-[ -s "$channel_spef" ] || fail "no partition SPEF $channel_spef"
+for corner in slow fast; do
+    channel_spef=$(corner_spef "$channel_results" $corner)
+    [ -s "$channel_spef" ] || fail "no partition SPEF $channel_spef"
+    eval "channel_spef_$corner=\$channel_spef"
+done
 grep -qE '^module bpm_channel[ (]' "$channel_netlist" || fail "$channel_netlist has no module bpm_channel"
 
 # ---------------------------------------------------------------- top
@@ -50,7 +66,8 @@ parasitics=extracted
 if [ -s "$top_results/6_final.v" ] && [ -s "$top_results/6_final.spef" ]; then
     top_stage=6_final
     top_netlist=$top_results/6_final.v
-    top_spef=$top_results/6_final.spef
+    top_spef_slow=$(corner_spef "$top_results" slow)
+    top_spef_fast=$(corner_spef "$top_results" fast)
 else
     top_stage=
     for stage in 5_route 5_2_route 5_1_grt 4_cts; do
@@ -63,6 +80,8 @@ else
     parasitics=estimated
     top_netlist=$run/top.v
     top_spef=$run/top.spef
+    top_spef_slow=$top_spef
+    top_spef_fast=$top_spef
     cat >"$run/top_export.tcl" <<EOF
 read_db $top_results/$top_stage.odb
 read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -91,19 +110,24 @@ EOF
         || fail "netlist export from $top_stage.odb failed, see $run/top_export.log"
 fi
 [ -s "$top_netlist" ] || fail "no top netlist $top_netlist"
-[ -s "$top_spef" ] || fail "no top SPEF $top_spef"
+[ -s "$top_spef_slow" ] || fail "no top SPEF $top_spef_slow"
+[ -s "$top_spef_fast" ] || fail "no top SPEF $top_spef_fast"
 grep -q 'bpm_channel u_chan' "$top_netlist" || fail "$top_netlist instantiates no bpm_channel"
 
 # ---------------------------------------------------------------- boundary nets
-python3 "$root/scripts/flat_timing.py" "$top_spef" "$channel_spef" u_chan0,u_chan1,u_chan2,u_chan3 \
-    "$run/top_joined.spef" "$run/channel_core.spef" | tee "$run/join.log" \
-    || fail "SPEF join failed"
+for corner in slow fast; do
+    eval "top_spef=\$top_spef_$corner channel_spef=\$channel_spef_$corner"
+    echo "$corner: top $top_spef, partition $channel_spef" | tee -a "$run/join.log"
+    python3 "$root/scripts/flat_timing.py" "$top_spef" "$channel_spef" u_chan0,u_chan1,u_chan2,u_chan3 \
+        "$run/top_joined.$corner.spef" "$run/channel_core.$corner.spef" | tee -a "$run/join.log" \
+        || fail "SPEF join failed"
+done
 
 # ---------------------------------------------------------------- corners
 for corner in slow fast; do
     CORNER=$corner WORK=$run ROOT=$root \
-    TOP_NETLIST=$top_netlist TOP_SPEF=$run/top_joined.spef \
-    CHANNEL_NETLIST=$channel_netlist CHANNEL_SPEF=$run/channel_core.spef \
+    TOP_NETLIST=$top_netlist TOP_SPEF=$run/top_joined.$corner.spef \
+    CHANNEL_NETLIST=$channel_netlist CHANNEL_SPEF=$run/channel_core.$corner.spef \
         taskset -c "$cpus" sta -no_splash -threads 3 -exit "$root/scripts/flat_timing.tcl" >"$run/$corner.log" 2>&1 &
 done
 wait
