@@ -136,3 +136,8 @@ export ECO_PORT_BUFFER      = sg13g2_buf_1
 # ps at typical in sign-off, so 0.20 ns at slow stands for about 120 ps.
 export ECO_CLOCK_PIN_SLEW   = 0.20
 export ECO_FILL_CELLS       = $(FILL_CELLS)
+# Cells on the paths of the worst endpoints below ECO_SETUP_MARGIN take
+# the next drive strength where the read parasitics show a gain
+# (eco.tcl). Off at 0; a level sets its count of endpoints.
+export ECO_PATH_SIZING_ENDPOINTS = 0
+export ECO_PATH_SIZING_PASSES    = 3

@@ -110,6 +110,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/partition_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# ---------------------------------------------------------------- ECO
+# R15b's ECO ended at -0.042 ns on 5 endpoints, three of them behind
+# chains of 15 to 18 buf_1 repeaters that no repair had sized
+# (runs/r15_eco_chains.rst). The cells on the paths of the 40 worst
+# endpoints are sized up where the routed parasitics show a gain.
+export ECO_PATH_SIZING_ENDPOINTS = 40
+
 # ---------------------------------------------------------------- scan
 # Four chains on adc_clk and one on apb_pclk, after the partitions' 16
 export SCAN_CHAINS = adc_clk {16 17 18 19} apb_pclk {20}

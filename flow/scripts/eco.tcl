@@ -374,6 +374,118 @@ foreach line [split $violators "\n"] {
 }
 report_worst_slack -max -digits 3
 
+# ---------------------------------------------------------------- sizing along the worst paths
+# The top's last setup misses after R15b's ECO ran through chains of 15 to
+# 18 buf_1 repeaters that the repair at global route put on wires across
+# the strip, and repair_timing, which judges its moves on its own estimate,
+# sized none of them. Each cell on the paths of the ECO_PATH_SIZING_ENDPOINTS
+# worst endpoints below ECO_SETUP_MARGIN takes the next drive strength of
+# its cell, one at a time and judged on the read parasitics: a size stays
+# only if the shortfall of those endpoints below the margin shrinks, the
+# worst setup slack gets no worse, the worst hold slack stays at or above
+# the lower of ECO_HOLD_MARGIN and its value before, and no new slew or
+# capacitance miss appears. Registers, clock gates and clock nets keep
+# their cells. A swap changes no wire, so the parasitics stay valid; the
+# resized cells are legalized and their nets rerouted with the rest.
+proc eco_bigger_master {cell} {
+  if {![regexp {^(.*_)([0-9]+)$} $cell -> stem size]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $size} {
+      set bigger [[ord::get_db] findMaster $stem$next]
+      if {$bigger ne "NULL"} {
+        return $bigger
+      }
+    }
+  }
+  return ""
+}
+proc eco_shortfall {pins margin} {
+  set sum 0.0
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack < $margin} {
+      set sum [expr {$sum + $margin - $slack}]
+    }
+  }
+  return $sum
+}
+set path_sized 0
+set path_tries 0
+if {$::env(ECO_PATH_SIZING_ENDPOINTS) > 0} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  for {set pass 1} {$pass <= $::env(ECO_PATH_SIZING_PASSES)} {incr pass} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin \
+      -group_path_count $::env(ECO_PATH_SIZING_ENDPOINTS) -endpoint_path_count 1]
+    set end_pins {}
+    set candidates {}
+    foreach path_end $ends {
+      lappend end_pins [$path_end pin]
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"
+            || [$inst getName] in $candidates} {
+          continue
+        }
+        lappend candidates [$inst getName]
+      }
+    }
+    set sized_in_pass 0
+    # The figures to keep are read once a pass and after each size that
+    # stays; the full-design slew and capacitance counts only for a size
+    # that passes the slack tests.
+    set shortfall [eco_shortfall $end_pins $margin]
+    set wns [sta::worst_slack -max]
+    set whs [sta::worst_slack -min]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    foreach name $candidates {
+      set inst [$block findInst $name]
+      set old [$inst getMaster]
+      set bigger [eco_bigger_master [$old getName]]
+      if {$bigger eq ""} {
+        continue
+      }
+      incr path_tries
+      $inst swapMaster $bigger
+      set after [eco_shortfall $end_pins $margin]
+      set keep 0
+      if {$after < $shortfall - 1e-3} {
+        set new_wns [sta::worst_slack -max]
+        set new_whs [sta::worst_slack -min]
+        if {$new_wns >= $wns - 1e-4 && $new_whs >= min($whs, $::env(ECO_HOLD_MARGIN)) - 1e-4} {
+          set new_slews [sta::max_slew_violation_count]
+          set new_caps [sta::max_capacitance_violation_count]
+          set keep [expr {$new_slews <= $slews && $new_caps <= $caps}]
+        }
+      }
+      if {$keep} {
+        incr path_sized
+        incr sized_in_pass
+        puts [format "eco: %s %s to %s, shortfall %.3f to %.3f ns" $name \
+          [$old getName] [$bigger getName] $shortfall $after]
+        set shortfall $after
+        set wns $new_wns
+        set whs $new_whs
+        set slews $new_slews
+        set caps $new_caps
+      } else {
+        $inst swapMaster $old
+      }
+    }
+    puts "eco: path sizing pass $pass, [llength $ends] endpoints, [llength $candidates] cells, $sized_in_pass sized up"
+    report_worst_slack -max -digits 3
+    if {$sized_in_pass == 0} {
+      break
+    }
+  }
+}
+
 # ---------------------------------------------------------------- clock pins over the slew limit
 # A branch buffer of the top drove a register beside it and leaf buffers
 # 820 um apart, and the register's clock pin read 180 ps at typical
@@ -539,6 +651,8 @@ foreach {label value} [list \
     "delay cells at endpoints"       $hold_cells \
     "drivers sized up for capacitance" $upsized \
     "clock drivers sized up for slew"  $clock_upsized \
+    "path cells tried for sizing"    $path_tries \
+    "path cells sized up"            $path_sized \
     "nets rerouted"                  [llength $rerouted] \
     "antenna repair rounds"          $antenna_rounds \
     "routing violations"             $markers \
