@@ -111,11 +111,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ---------------------------------------------------------------- ECO
-# R15b's ECO ended at -0.042 ns on 5 endpoints, three of them behind
-# chains of 15 to 18 buf_1 repeaters that no repair had sized
-# (runs/r15_eco_chains.rst). The cells on the paths of the 40 worst
-# endpoints are sized up where the routed parasitics show a gain.
-export ECO_PATH_SIZING_ENDPOINTS = 40
+# The path-sizing step of eco.tcl stays off here (ECO_PATH_SIZING_ENDPOINTS
+# 0 from common.mk). On the routed top of 92129d7 the ECO ended at -0.257 ns
+# with it in both rounds, -0.159 ns with it in the first round only, and
+# -0.136 ns without it, in the ECO's own extraction (runs/r16_views.rst).
 
 # ---------------------------------------------------------------- scan
 # Four chains on adc_clk and one on apb_pclk, after the partitions' 16
