@@ -55,6 +55,10 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R15  fireworm_bpm    ECO, R15b      -0.042      -0.157      +0.042      0         0      742,581       973a19e
    R15  fireworm_bpm    ECO 3, R15d    -0.074      -0.095      +0.053      0         0      —             973a19e
    R15  fireworm_bpm    ECO, R15e      -0.109      -0.318      +0.050      0         0      —             973a19e
+   R16  bpm_channel     make signoff   +0.138      0.000       +0.050      0         0      441,449       92129d7
+   R16  fireworm_bpm    ECO, R16a      -0.257      -0.659      +0.034      0         0      738,530       92129d7
+   R16  fireworm_bpm    ECO, R16c      -0.159      -0.429      +0.051      0         0      —             92129d7
+   R16  fireworm_bpm    make signoff   -0.136      -0.449      +0.024      0         0      738,368       f96e4d2
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -110,3 +114,11 @@ ECO of ``973a19e`` leaves byte for byte as it was; R15c, the ECO of
 keeps each chain's first cell, with the ECO's own extraction; and R15b, the ECO of ``973a19e``, with sign-off's figures.
 The commit of R15a, R15c and R15e is that of their unchanged scripts;
 R15a's hook and R15e's variant of ``eco.tcl`` were never committed.
+The R16 rows (``runs/r16_views.rst``) are ``make signoff`` of a fresh
+clone of ``92129d7``, whose partition views are written from each
+corner's parasitics (R16a, the ECO with path sizing in both rounds, with
+sign-off's figures), R16c, the ECO with path sizing in its first round
+only, on the same routed top with the ECO's own extraction, and ``make
+signoff`` of ``f96e4d2`` in the same clone (the ECO without path sizing,
+R16b), with sign-off's figures and the ECO's TNS. The partition row
+gives the ECO's extraction for hold and sign-off's area.

@@ -25,25 +25,28 @@ partition views. Release 1.0's `make signoff` on a clean checkout
 rebuilt both and gave the same figures (`runs/rel_1_0.rst`). Rows marked
 R15b give the top of commit `973a19e`: R14c's routed top (`runs/r14_trials.rst`)
 through the ECO of that commit, signed off against R12's partition
-(`runs/r15_eco_chains.rst`); it has not yet run in a whole `make signoff`.
+(`runs/r15_eco_chains.rst`). Rows marked R16 give `make signoff` of
+commit `f96e4d2`, whose partition views are written from each corner's
+own parasitics, in a clone whose stages before the top's ECO came from a
+clean `make signoff` of `92129d7` (`runs/r16_views.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.042 ns setup on 5 of 13,627 endpoints (**open**; R13a -0.262 ns on 8), hold +0.042 ns at fast (sign-off, R15b) | R12, R15b |
-| DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (R15b, sign-off); the strict antenna deck of `signoff/pending` marks partition inputs (R13a) | R12, R15b |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.136 ns setup, worst `u_magnitude/mag[11]` (**open**; R15b -0.042 ns on views written from typical parasitics), hold +0.024 ns at fast (sign-off, R16) | R12, R16 |
+| DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (R15b, sign-off); the strict antenna deck of `signoff/pending` marks 4 gates over 220 (R16a) | R12, R15b, R16 |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 1.033 % VDD and 0.967 % VSS at the workload (R15b, sign-off); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
 | last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
 | idle power | at most 15 % of full load (cells) | 14.3 % (estimate, routed netlists with extracted parasitics, typical: idle 8.45 of 60.06 mW; R13a 15.9 %, R08 25.5 %), with the delay chains ahead of the top's root gates rebuilt from delay cells | R15b, `runs/r15_eco_chains.rst` |
-| orbit-only power | at most 75 % of full load | 85.5 % (estimate, as above; R13a 86.0 %), **open** | R15b, `runs/r15_eco_chains.rst` |
+| orbit-only power | at most 75 % of full load | 86.1 % (estimate, as above, R16: 51.99 of 60.37 mW; R15b 85.5 %), **open**; idle 14.2 % at R16 | R15b, R16, `runs/r16_views.rst` |
 | flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12, R13a |
 | utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 48.7 % with a strip 7 rows lower and 25 % of Metal3 held back at global route (`flow_check` passes; R13a 46.5 %) | R12, R15b |
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,173.50 um (7,994,655 um2, 1.69:1) | R15b |
 | channels between partitions | at most 40 um | 39.84 um each | R13a |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 2.118 ns between registers (R13a 1.721 ns), **open**; flat setup -0.108 ns, hold -0.100 ns (**open**) | R15b, `scripts/flat_timing.sh` |
+| skew across the hierarchy | at most 0.8 ns | 2.089 ns between registers (R15b 2.118 ns), **open**; flat setup -0.339 ns, hold -0.056 ns with each corner on its own parasitics (**open**) | R16, `scripts/flat_timing.sh` |
 | scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops (R12); top 21 chains shift on the routed netlist, the 10 flops of the specification's unscanned table outside them (R13a) | R12, R13a, `scripts/dft/scan_shift.sh` |
 | bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20 (R12); top 99.895 % and 99.58 %, 28 of 30 and 16 of 20 (R13a); the 8 survivors change no top output in 15 runs each, one of them a partition port (`signoff/pending`) | R12, R13a |
 | gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R12, R13a |
@@ -71,7 +74,19 @@ under the new `eco.tcl` is byte for byte R12's. On R15b the top's
 utilization (48.7 %) and idle power (14.3 %, an estimate) meet their
 targets, and scan, gating and the clock-gate checks pass; flat timing
 and the orbit-only power fail. These results are assembled from runs on
-copies; a whole `make signoff` of `973a19e` has not run.
+copies.
+
+R16 (`runs/r16_views.rst`) found that the partition's three timing views
+had all been written from its typical extraction: the fast view's
+clock-to-output was 27 to 133 ps too long and the slow view's 31 to 171
+ps too short, so the top's hold and setup checks on partition outputs
+were optimistic. Each view now reads its corner's parasitics, and flat
+timing does too. A clean `make signoff` of `92129d7` took 1 h 36 min on
+this machine and gave `SIGNOFF PASS bpm_channel: 29 passed`; with the
+ECO's path-sizing step then turned off (`f96e4d2`), `make signoff` in the
+same clone gives `SIGNOFF OPEN fireworm_bpm (not signed off): 30 passed;
+open: slack`, setup -0.136 ns, hold +0.024 ns. `runs/signoff.csv` still
+holds R15b's figures (the record check passes within its margin).
 
 **The design is not signed off.** The rows of `signoff/pending` hold
 back the top and the design: fireworm_bpm:slack, hierarchy_skew,
