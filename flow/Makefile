@@ -110,7 +110,7 @@ place_settings  = SLEW_MARGIN|CAP_MARGIN|GPL_|PLACE_DENSITY|CELL_PAD_IN_SITES_GL
 place_result    = 3_1_place_gp_skip_io.odb
 
 cts_hooks_fireworm_bpm = cts_top
-cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_split clock_leaves buffer_chains corner_rc $(cts_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
+cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_domains clock_split clock_leaves buffer_chains corner_rc $(cts_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 cts_settings    = CTS_|LEAF_GATE_SPAN|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 

@@ -98,6 +98,10 @@ export CTS_LEAF_REACH      = 400
 export CTS_REACH_CELL      = sg13g2_buf_4
 export CTS_REACH_WIRE_CELL = sg13g2_buf_8
 export POST_CTS_TCL      = $(HOOKS)/cts_finish.tcl
+# Registers behind a cascaded clock gate are delayed to the mean arrival of
+# their parent gate's own registers, within this tolerance in ns, with
+# CTS_DELAY_CELLS (clock_domains.tcl); 0 is off.
+export CTS_GATE_BALANCE  = 0
 
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read again
 # with the built tree, so that the port budgets count from the tree's mean

@@ -63,6 +63,16 @@ proc registers {net toward} {
   return $found
 }
 
+# ---------------------------------------------------------------- cascaded gates
+# Registers behind a cascaded gate are brought to the mean arrival of
+# their parent gate's own registers (clock_domains.tcl), ahead of the SRAM
+# taps, which follow the registers at each SRAM's pins. CTS_GATE_BALANCE
+# is the tolerance in ns; 0 leaves the tree builder's arrivals.
+source [file join [file dirname [info script]] clock_domains.tcl]
+if {$::env(CTS_GATE_BALANCE) > 0} {
+  gate_balance $::env(CTS_DELAY_CELLS) $::env(CTS_GATE_BALANCE)
+}
+
 # ---------------------------------------------------------------- SRAM clock taps
 # An SRAM's clock pin goes on the net of its own gated clock, before or
 # behind the tree's buffers, whose arrival comes closest to SRAM_CLOCK_LEAD

@@ -148,6 +148,15 @@ report_checks -corner fast -path_delay min -group_path_count 5 -sort_by_slack \
   -fields {fanout} -format full_clock_expanded > $out.hold.txt
 puts "report: $out.report.txt, $out.paths.txt, $out.hold.txt"
 
+# ---------------------------------------------------------------- clock-gate domains
+# Once the tree is built: each gate's parent, and its registers' clock
+# arrivals (the slowest corner loaded)
+if {$design_stage >= 4} {
+  source [file join [file dirname [info script]] clock_domains.tcl]
+  domain_report $out.clock_domains.txt
+  puts "report: $out.clock_domains.txt"
+}
+
 # ---------------------------------------------------------------- picture
 write_def $out.def
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
