@@ -59,6 +59,9 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R16  fireworm_bpm    ECO, R16a      -0.257      -0.659      +0.034      0         0      738,530       92129d7
    R16  fireworm_bpm    ECO, R16c      -0.159      -0.429      +0.051      0         0      —             92129d7
    R16  fireworm_bpm    make signoff   -0.136      -0.449      +0.024      0         0      738,368       f96e4d2
+   R17  bpm_channel     make signoff   +0.138      0.000       +0.049      0         0      441,449       ef6b4e2
+   R17  fireworm_bpm    make signoff   -0.136      -0.449      +0.024      0         0      738,368       ef6b4e2
+   R17  fireworm_bpm    ECO, R17b      -0.151      -0.229      +0.044      0         —      —             b89d302
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -122,3 +125,9 @@ only, on the same routed top with the ECO's own extraction, and ``make
 signoff`` of ``f96e4d2`` in the same clone (the ECO without path sizing,
 R16b), with sign-off's figures and the ECO's TNS. The partition row
 gives the ECO's extraction for hold and sign-off's area.
+The R17 rows (``runs/r17_gate_balance.rst``) are ``make signoff`` of a
+fresh clone of ``ef6b4e2`` on a slower machine (R17a; sign-off's figures
+for both levels, and the ECO's TNS at the top), and R17b, the same top
+from its placement on with the cascaded-gate balance of ``b89d302`` at
+0.05 ns, with sign-off's setup figures and the ECO's hold; its sign-off
+was stopped before its drc group ended, so area and DRC are not given.

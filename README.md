@@ -32,7 +32,7 @@ clean `make signoff` of `92129d7` (`runs/r16_views.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.136 ns setup, worst `u_magnitude/mag[11]` (**open**; R15b -0.042 ns on views written from typical parasitics), hold +0.024 ns at fast (sign-off, R16) | R12, R16 |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.136 ns setup, worst `u_magnitude/mag[11]` (**open**; R15b -0.042 ns on views written from typical parasitics; R17b -0.151 ns with the cascaded-gate balance), hold +0.024 ns at fast (sign-off, R16, reproduced by R17a) | R12, R16, R17 |
 | DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (R15b, sign-off); the strict antenna deck of `signoff/pending` marks 4 gates over 220 (R16a) | R12, R15b, R16 |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 1.033 % VDD and 0.967 % VSS at the workload (R15b, sign-off); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
@@ -87,6 +87,16 @@ ECO's path-sizing step then turned off (`f96e4d2`), `make signoff` in the
 same clone gives `SIGNOFF OPEN fireworm_bpm (not signed off): 30 passed;
 open: slack`, setup -0.136 ns, hold +0.024 ns. `runs/signoff.csv` still
 holds R15b's figures (the record check passes within its margin).
+
+R17 (`runs/r17_gate_balance.rst`): a clean `make signoff` of `ef6b4e2`
+on a machine about four times slower (the partition's flow took 5,022 s,
+the top's 13,451 s) reproduced R16 figure for figure: `SIGNOFF PASS
+bpm_channel: 29 passed`, and at the top setup -0.136 ns on 5 endpoints
+with the same ECO figures. A new step of the clock tree, off by default
+(`CTS_GATE_BALANCE`), delays cascaded clock gates whose registers come
+early against their parent gate's registers; on the same top (R17b) it
+cleared every `u_magnitude` endpoint but ended at -0.151 ns on a bus
+read path with two new slew misses, so it stays off.
 
 **The design is not signed off.** The rows of `signoff/pending` hold
 back the top and the design: fireworm_bpm:slack, hierarchy_skew,
