@@ -145,3 +145,10 @@ export ECO_FILL_CELLS       = $(FILL_CELLS)
 # (eco.tcl). Off at 0; a level sets its count of endpoints.
 export ECO_PATH_SIZING_ENDPOINTS = 0
 export ECO_PATH_SIZING_PASSES    = 3
+# Slow stages (eco_extract.tcl lists them, eco.tcl buffers or sizes them
+# before the repairs): outputs above ECO_STAGE_SLEW ns at slow on the paths
+# of the ECO_STAGE_ENDPOINTS worst endpoints below ECO_SETUP_MARGIN, and the
+# drivers of nets over their slew limit. Off at 0; a level sets its slew.
+export ECO_STAGE_SLEW      = 0
+export ECO_STAGE_ENDPOINTS = 100
+export ECO_STAGE_BUFFER    = sg13g2_buf_4

@@ -115,6 +115,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # 0 from common.mk). On the routed top of 92129d7 the ECO ended at -0.257 ns
 # with it in both rounds, -0.159 ns with it in the first round only, and
 # -0.136 ns without it, in the ECO's own extraction (runs/r16_views.rst).
+#
+# Slow stages: R16 and R17 ended with their last misses behind single
+# drivers at 0.9 to 2.7 ns slew on routed wire that two rounds of repair
+# left (an o21ai_1 ahead of u_magnitude/mag[11], buf_1 cells on the reset
+# tree to g_port[3], a nand4_1 ahead of u_cfg_regs/reg_rdata[12], and a
+# partition output over its slew limit). Each output above 0.5 ns on the
+# paths of the 100 worst endpoints below the setup margin is buffered or
+# sized before the repairs (eco.tcl).
+export ECO_STAGE_SLEW = 0.5
 
 # ---------------------------------------------------------------- scan
 # Four chains on adc_clk and one on apb_pclk, after the partitions' 16

@@ -199,6 +199,69 @@ foreach bterm [$block getBTerms] {
   puts "eco: port buffer at [$bterm getName], [llength $loads] loads"
 }
 
+# ---------------------------------------------------------------- slow stages
+# The previous extraction lists the slow drivers on the worst paths and the
+# drivers of nets over their slew limit (eco_extract.tcl). A buffer or
+# inverter that has a cell of four times its drive takes it; any other
+# driver (a complex gate with one size, a register, a partition output)
+# gets an ECO_STAGE_BUFFER at its pin that takes over the net's wire and
+# every load. This comes before the parasitics are read, since
+# insert_buffer refuses them. R17a's top kept its last setup and recovery
+# misses behind an o21ai_1 at 1.10 ns slew and buf_1 cells driving 193 to
+# 220 fF of routed wire at 1.2 to 1.4 ns.
+set stage_sized 0
+set stage_buffers 0
+set stage_file [file join $::env(RESULTS_DIR) $::env(ECO_PARASITICS).stages]
+if {$::env(ECO_STAGE_SLEW) > 0} {
+  if {![file exists $stage_file]} {
+    error "eco: no list of slow stages $stage_file"
+  }
+  set channel [open $stage_file]
+  set stage_lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach line $stage_lines {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (path|slew_limit) ([0-9.]+)$} $line -> pin_name reason slew]} {
+      error "eco: unparsed line in $stage_file: $line"
+    }
+    set pin [sta::find_pin $pin_name]
+    set iterm [expr {$pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+    if {$iterm eq "NULL"} {
+      puts "eco: slow stage $pin_name not in this netlist, left"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+      puts "eco: slow stage $pin_name on a clock or unconnected net, left"
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set bigger "NULL"
+    if {[regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $cell -> stem size]} {
+      set bigger [[ord::get_db] findMaster $stem[expr {$size * 4}]]
+    }
+    if {$bigger ne "NULL"} {
+      $inst swapMaster $bigger
+      incr stage_sized
+      puts [format "eco: slow stage %s (%s, %s ns), %s sized up to %s" \
+        $pin_name $reason $slew $cell [$bigger getName]]
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    incr stage_buffers
+    insert_buffer -buffer_cell $::env(ECO_STAGE_BUFFER) -net [$net getName] \
+      -location [list $x $y] -buffer_name $::env(ECO_REPORT)_stage_$stage_buffers
+    puts [format "eco: slow stage %s (%s, %s ns), %s buffered at its pin" \
+      $pin_name $reason $slew $cell]
+  }
+}
+puts "eco: slow stages: $stage_sized sized, $stage_buffers buffered"
+
 # ---------------------------------------------------------------- parasitics of the routed wires
 # The corners are extracted and scaled by eco_extract.tcl in a session of
 # its own. Extraction here would rewrite every wire in tree order, and
@@ -647,6 +710,8 @@ foreach {label value} [list \
     "cells locked in legalization"   $locked \
     "supply rail pieces tied"        $rails \
     "port buffers"                   $port_buffers \
+    "slow stage drivers sized up"    $stage_sized \
+    "slow stage buffers"             $stage_buffers \
     "new rebuffer chain cells removed" [llength $chain_cells] \
     "delay cells at endpoints"       $hold_cells \
     "drivers sized up for capacitance" $upsized \
