@@ -210,12 +210,25 @@ $(1)-eco: rtl-copy
 # The second round repairs what the routed wires of the first round's new
 # cells show: hold cells driving long nets, and hold lost once the new nets
 # are extracted. It inserts no buffers for setup.
+# The better of the two rounds, by their own extractions, is the result
+# (eco_pick.py): on R18a's top the first round read +0.069 ns and the
+# second -0.187 ns, once a buf_1 that its fanout repair put on the reset
+# net to g_port[3] drove 216 fF of routed wire. The first round's database
+# and extraction are kept as eco_round.*, and eco_after.* always belongs
+# to the result.
 $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb
 	$$(call eco_run,$(1),eco_extract,eco_before,ECO_EXTRACT_DB=../base/6_final ECO_EXTRACT_NAME=eco_before)
 	$$(call eco_run,$(1),eco,eco,ECO_SOURCE=../base/6_final ECO_PARASITICS=eco_before ECO_REPORT=eco ECO_SETUP_BUFFERING=1)
 	$$(call eco_run,$(1),eco_extract,eco_round,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_round)
+	cp $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/eco_round.odb
 	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2 ECO_SETUP_BUFFERING=0)
 	$$(call eco_run,$(1),eco_extract,eco_after,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_after)
+	cd $(call eco_results,$(1)) && better=$$$$(python3 $(SCRIPTS)/eco_pick.py eco_round eco_after) \
+	  && if [ "$$$$better" = eco_round ]; then \
+	    echo "eco: the first round is the result"; \
+	    cp eco_round.odb 6_1_fill.odb; \
+	    for kind in slow.spef fast.spef slack limits stages; do cp eco_round.$$$$kind eco_after.$$$$kind; done; \
+	  else echo "eco: the second round is the result"; fi
 
 # The variant's constraints are the base's, under the final name that the
 # views and the checks read.

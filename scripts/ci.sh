@@ -44,6 +44,7 @@ flow_steps() {
 # ---------------------------------------------------------------- steps
 step tables tables_current
 step xprop scripts/dft/xprop.sh
+step eco_pick scripts/eco_pick_test.sh
 
 flow_steps &
 flow_job=$!

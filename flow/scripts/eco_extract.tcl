@@ -38,6 +38,13 @@ foreach corner {slow fast} {
 set channel [open $prefix.slack w]
 puts $channel [join $rows "\n"]
 close $channel
+
+# Pins over their slew and capacitance limits, for the choice between the
+# two rounds (eco_pick.py).
+set channel [open $prefix.limits w]
+puts $channel "max_slew [sta::max_slew_violation_count]"
+puts $channel "max_capacitance [sta::max_capacitance_violation_count]"
+close $channel
 puts "eco_extract: $::env(ECO_EXTRACT_NAME) of $design"
 puts [join $rows "\n"]
 
