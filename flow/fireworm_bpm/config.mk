@@ -90,6 +90,12 @@ export POST_CTS_TCL        = $(HOOKS)/cts_top.tcl
 export CTS_DELAY_CELLS     = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2
 export CTS_DELAY_TOLERANCE = 0.012
 
+# Registers behind a cascaded gate are delayed to the mean arrival of their
+# parent gate's own registers, within 0.05 ns (clock_domains.tcl). On R17a's
+# placement the step put 39 cells at 26 of 56 cascaded gates and cleared
+# every u_magnitude setup miss and the recovery misses (R17b).
+export CTS_GATE_BALANCE    = 0.05
+
 # ---------------------------------------------------------------- routing
 # The strip's cells fill far less than the partition's, so Metal3 keeps
 # less for pin access. With half held back, global routing after the
