@@ -84,8 +84,8 @@ else
     top_spef_fast=$top_spef
     cat >"$run/top_export.tcl" <<EOF
 read_db $top_results/$top_stage.odb
-read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $channel_results/bpm_channel_slow.lib
 source $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl
 set physical {}

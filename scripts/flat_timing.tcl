@@ -17,14 +17,18 @@ proc ns {seconds} {
 }
 
 # ---------------------------------------------------------------- libraries
-set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow's libraries, which sign-off reads too. Up to R18 this read the
+# kit's libs.ref copies, a later revision (0.1.4 against the flow's
+# 0.1.3) whose pin capacitance ranges are wider, so that setup saw more
+# load and hold less than the flow and sign-off.
+set library_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 if {$corner eq "slow"} {
-  read_liberty $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $library_dir/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty $library_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $library_dir/${sram}_slow_1p08V_125C.lib
 } else {
-  read_liberty $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $library_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
   # The SRAM has no -40 C view, so its -55 C view stands in.
-  read_liberty $library_dir/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+  read_liberty $library_dir/${sram}_fast_1p32V_m55C.lib
 }
 
 # ---------------------------------------------------------------- netlists

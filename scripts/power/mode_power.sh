@@ -63,11 +63,15 @@ case "$source_choice" in
 esac
 
 : "${PDK_ROOT:?PDK_ROOT is not set}"
-stdcell_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+# The flow's Liberty, which sign-off reads too. Up to R18 these were the
+# kit's libs.ref copies, a later revision of the cells (0.1.4 against the
+# flow's 0.1.3) with other pin capacitance ranges.
+: "${FLOW_HOME:?FLOW_HOME is not set}"
+stdcell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+sram_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for file in "$stdcell_lib" "$sram_lib" "$sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.v"; do
-    [ -f "$file" ] || fail "missing PDK file $file"
+    [ -f "$file" ] || fail "missing kit file $file"
 done
 
 mkdir -p "$work"
