@@ -62,6 +62,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R17  bpm_channel     make signoff   +0.138      0.000       +0.049      0         0      441,449       ef6b4e2
    R17  fireworm_bpm    make signoff   -0.136      -0.449      +0.024      0         0      738,368       ef6b4e2
    R17  fireworm_bpm    ECO, R17b      -0.151      -0.229      +0.044      0         —      —             b89d302
+   R18  fireworm_bpm    ECO, R18a      +0.069      0.000       +0.025      0         0      738,390       db5c3fe
+   R18  fireworm_bpm    ECO, R18b      +0.036      0.000       +0.033      0         0      741,950       b378e16
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -131,3 +133,8 @@ for both levels, and the ECO's TNS at the top), and R17b, the same top
 from its placement on with the cascaded-gate balance of ``b89d302`` at
 0.05 ns, with sign-off's setup figures and the ECO's hold; its sign-off
 was stopped before its drc group ended, so area and DRC are not given.
+The R18 rows (``runs/r18_slow_stages.rst``) are the ECO with its
+slow-stage step on copies of R17a's routed top (R18a, sign-off's figures
+and the ECO's TNS; its sign-off fails on one register output at 328 fF
+against 300 fF) and of R17b's (R18b, with sign-off's figures: ``SIGNOFF
+PASS fireworm_bpm: 30 passed``).

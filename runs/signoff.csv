@@ -17,16 +17,16 @@ bpm_channel,wire_length_um,1.60685e+06
 fireworm_bpm,bench_cycles_per_position,98
 fireworm_bpm,bench_marker_to_switch_cycles,3
 fireworm_bpm,bench_position_latency_cycles,183
-fireworm_bpm,cell_area_um2,742581
+fireworm_bpm,cell_area_um2,741950
 fireworm_bpm,core_area_um2,7.86787e+06
 fireworm_bpm,die_area_um2,7.99465e+06
-fireworm_bpm,excepted_endpoints,368
+fireworm_bpm,excepted_endpoints,380
 fireworm_bpm,exceptions,16
-fireworm_bpm,hold_slack_ns,0.042267
+fireworm_bpm,hold_slack_ns,0.032942
 fireworm_bpm,max_delays_ns,68.5
 fireworm_bpm,period_ns,8.5
-fireworm_bpm,power_mw,56.5839
-fireworm_bpm,setup_slack_ns,-0.042485
+fireworm_bpm,power_mw,56.8769
+fireworm_bpm,setup_slack_ns,0.036363
 fireworm_bpm,synth_cells,24817
-fireworm_bpm,timed_endpoints,31480
-fireworm_bpm,wire_length_um,4.24035e+06
+fireworm_bpm,timed_endpoints,31486
+fireworm_bpm,wire_length_um,4.24268e+06

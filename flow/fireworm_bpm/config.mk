@@ -93,7 +93,8 @@ export CTS_DELAY_TOLERANCE = 0.012
 # Registers behind a cascaded gate are delayed to the mean arrival of their
 # parent gate's own registers, within 0.05 ns (clock_domains.tcl). On R17a's
 # placement the step put 39 cells at 26 of 56 cascaded gates and cleared
-# every u_magnitude setup miss and the recovery misses (R17b).
+# every u_magnitude setup miss and the recovery misses (R17b); through the
+# ECO's slow-stage step, that top gives SIGNOFF PASS (R18b).
 export CTS_GATE_BALANCE    = 0.05
 
 # ---------------------------------------------------------------- routing

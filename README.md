@@ -9,7 +9,7 @@ loop equalizes the four channels' gain and phase. The channel partition
 `bpm_channel` is hardened once and placed four times in the top
 `fireworm_bpm`, with ten 512x64 SRAMs in all.
 
-![routed top level, R15b](runs/img/fireworm_bpm_r15_route.png)
+![routed top level, R18b](runs/img/fireworm_bpm_r18_route.png)
 
 ## Targets and results
 
@@ -28,26 +28,31 @@ through the ECO of that commit, signed off against R12's partition
 (`runs/r15_eco_chains.rst`). Rows marked R16 give `make signoff` of
 commit `f96e4d2`, whose partition views are written from each corner's
 own parasitics, in a clone whose stages before the top's ECO came from a
-clean `make signoff` of `92129d7` (`runs/r16_views.rst`).
+clean `make signoff` of `92129d7` (`runs/r16_views.rst`). Rows marked
+R18b give the top of commit `b378e16`: R17b's routed top (the clean run
+of `ef6b4e2` through placement, its tree with the cascaded-gate balance)
+through the ECO of `5b559ef`, signed off with `SIGNOFF PASS fireworm_bpm`
+against R17a's partition (`runs/r18_slow_stages.rst`); it was assembled
+from runs on copies, not built by one `make signoff`.
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12); top -0.136 ns setup, worst `u_magnitude/mag[11]` (**open**; R15b -0.042 ns on views written from typical parasitics; R17b -0.151 ns with the cascaded-gate balance), hold +0.024 ns at fast (sign-off, R16, reproduced by R17a) | R12, R16, R17 |
-| DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (R15b, sign-off); the strict antenna deck of `signoff/pending` marks 4 gates over 220 (R16a) | R12, R15b, R16 |
-| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 1.033 % VDD and 0.967 % VSS at the workload (R15b, sign-off); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b; R17a -0.136 ns) | R12, R17a, R18b |
+| DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (sign-off, R18b); the strict antenna deck of `signoff/pending` marks 4 gates over 220 (R16a) | R12, R16, R18b |
+| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 0.978 % at the workload (sign-off, R18b; R15b 1.033 % VDD and 0.967 % VSS); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
 | cycles per position | at most 98 | 98 | `+test=workload` |
 | marker to switch control | at most 4 cycles | 3 | every bench run |
 | last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
-| idle power | at most 15 % of full load (cells) | 14.3 % (estimate, routed netlists with extracted parasitics, typical: idle 8.45 of 60.06 mW; R13a 15.9 %, R08 25.5 %), with the delay chains ahead of the top's root gates rebuilt from delay cells | R15b, `runs/r15_eco_chains.rst` |
-| orbit-only power | at most 75 % of full load | 86.1 % (estimate, as above, R16: 51.99 of 60.37 mW; R15b 85.5 %), **open**; idle 14.2 % at R16 | R15b, R16, `runs/r16_views.rst` |
+| idle power | at most 15 % of full load (cells) | 14.4 % (estimate, routed netlists with extracted parasitics, typical, the flow's libraries: idle 8.41 of 59.21 mW, R18b; R15b 14.3 %, R13a 15.9 %, R08 25.5 %), with the delay chains ahead of the top's root gates rebuilt from delay cells | R18b, `runs/r18_slow_stages.rst` |
+| orbit-only power | at most 75 % of full load | 85.8 % (estimate, as above, R18b: 50.80 of 59.21 mW; R16 86.1 %, R15b 85.5 % with the kit's libraries), **open** | R18b, `runs/r18_slow_stages.rst` |
 | flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12, R13a |
-| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 48.7 % with a strip 7 rows lower and 25 % of Metal3 held back at global route (`flow_check` passes; R13a 46.5 %) | R12, R15b |
+| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 48.6 % with a strip 7 rows lower and 25 % of Metal3 held back at global route (`flow_check` passes, R18b; R15b 48.7 %, R13a 46.5 %) | R12, R18b |
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,173.50 um (7,994,655 um2, 1.69:1) | R15b |
 | channels between partitions | at most 40 um | 39.84 um each | R13a |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 2.089 ns between registers (R15b 2.118 ns), **open**; flat setup -0.339 ns, hold -0.056 ns with each corner on its own parasitics (**open**) | R16, `scripts/flat_timing.sh` |
-| scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops (R12); top 21 chains shift on the routed netlist, the 10 flops of the specification's unscanned table outside them (R13a) | R12, R13a, `scripts/dft/scan_shift.sh` |
+| skew across the hierarchy | at most 0.8 ns | 2.117 ns between registers, **open**; flat setup +0.036 ns, hold -0.055 ns on 5 endpoints (**open**), each corner on its own parasitics, read with the flow's libraries (R18b; until R17a the check read the kit's later library revision: R17a 2.089 ns, -0.339 and -0.056 ns) | R18b, `scripts/flat_timing.sh` |
+| scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops (R12); top 21 chains shift and unload after reset on the routed netlist, the 10 flops of the specification's unscanned table outside them (R18b; first R13a) | R12, R18b, `scripts/dft/scan_shift.sh` |
 | bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20 (R12); top 99.895 % and 99.58 %, 28 of 30 and 16 of 20 (R13a); the 8 survivors change no top output in 15 runs each, one of them a partition port (`signoff/pending`) | R12, R13a |
 | gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R12, R13a |
 
@@ -96,12 +101,27 @@ with the same ECO figures. A new step of the clock tree, off by default
 (`CTS_GATE_BALANCE`), delays cascaded clock gates whose registers come
 early against their parent gate's registers; on the same top (R17b) it
 cleared every `u_magnitude` endpoint but ended at -0.151 ns on a bus
-read path with two new slew misses, so it stays off.
+read path with two new slew misses.
 
-**The design is not signed off.** The rows of `signoff/pending` hold
-back the top and the design: fireworm_bpm:slack, hierarchy_skew,
-flat_timing, orbit_power_ratio, sram_enable_bench,
-corr_busy_partition_port, strict_antenna_top and acc_read_gain_loop.
+R18 (`runs/r18_slow_stages.rst`): every last miss of R16 and R17 ended
+behind one slow driver on routed wire that no repair had reached (an
+`o21ai_1` or `nand4_1` with no larger size, `buf_1` cells on long wire,
+a partition output over its slew limit). The ECO now lists such drivers
+after each extraction and buffers or sizes them before its next round,
+and keeps the better of its two rounds by their own extractions. On
+R17b's routed top this gives `SIGNOFF PASS fireworm_bpm: 30 passed`
+(R18b: setup +0.036 ns, hold +0.033 ns), and the cascaded-gate balance
+is now on at the top (`CTS_GATE_BALANCE` 0.05). With `SIGNOFF PASS
+bpm_channel: 29 passed` from R17a, both levels pass sign-off, but from
+runs on copies: a clean `make signoff` of the current commit has not been
+run. The project's flat-timing check read the kit's later library
+revision instead of the flow's until R18; on the flow's libraries its
+setup equals sign-off's (+0.036 ns).
+
+**The design is not signed off as a whole.** The rows of
+`signoff/pending` hold back the design: hierarchy_skew, flat_timing,
+orbit_power_ratio, sram_enable_bench, corr_busy_partition_port,
+strict_antenna_top and acc_read_gain_loop.
 
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
