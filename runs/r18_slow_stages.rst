@@ -193,6 +193,22 @@ flow's:
 
 Sign-off's own power figure for the same top is 56.88 mW.
 
+The strict copy of the kit's antenna deck (a diode counts only where it
+joins the gate's own net below the metal being checked; 35 min on one
+core) on R18b's top GDS marks 15 gates, 11 of them over the ratio of 220
+that may stand (R16a: 9 and 4, worst 552.7). Nine of the eleven lie in
+the strip's top rows between x 1,677 and 2,107 um, under ``u_chan1`` and
+``u_chan2``, beside the hold delay cells and repeaters of ``g_port[1]``
+and ``g_port[2].u_port_regs``: cumulative ratios 2,008.4 and 2,003.1 at
+(1,759.8, 454.4) and (1,925.9, 454.4) um and 1,109.9 and 1,107.6 on
+Metal2, 1,857.9, 1,659.7 and 616.4 on Metal4, 302.1 and 253.7 on Metal3.
+The other two read 240.0 and 226.1 on Metal4. Which stage of R18b added
+the marks (the tree with the cascaded-gate balance, its routing, or the
+ECO) was not measured; sign-off's antenna check passes, since the
+partition's LEF has no ``ANTENNAGATEAREA``. The gates were grouped from
+the deck's markers by hand (shapes within 0.6 um across and 2.5 um
+along), so the count of gates is a reading, not a check.
+
 5. How R18b was assembled
 =========================
 
