@@ -161,13 +161,41 @@ record), R18b reads:
    skew across the hierarchy   2.186           2.117
    ==========================  ==============  ==============
 
-The flat setup now equals sign-off's to the picosecond. The five hold
-misses lie on paths out of the partitions into ``g_port[0]`` and
-``g_port[2].u_port_regs`` (``word_i_q[6]``, ``acc_q_q[4]``,
-``acc_q_q[12]``, -0.06 to -0.04 ns) and at two ``adc_pin[3]`` registers
-(-0.01 ns); sign-off, which times the partitions by their per-corner
-views, reads +0.033 ns as the worst hold. Earlier flat figures in the
-runs table (R15b to R17a) were read with the kit's libraries.
+The flat setup now equals sign-off's to the picosecond. The worst of
+the five hold misses, ``u_chan0/u_port/word_i[6]`` to
+``g_port[0].u_port_regs/word_i_q[6]`` at -0.06 ns, ran through the ECO's
+``buf_4`` at the partition output with 0.00 ns of wire to the register,
+where the top's own timing with the partition's fast view reads 0.245 ns
+(+0.273 ns slack). The check read it as annotated: OpenSTA listed the
+buffer among 239 partially unannotated drivers, which the check's count
+left out. The flow's Verilog leaves the antenna diodes out while its
+SPEF keeps them as pins of their nets, and where the router's wire
+passes through a diode's pin the RC network breaks. ``flat_timing.py``
+now turns those pins (2,393 at the top, 81 in the partition) into
+internal nodes of their nets, and the check counts partially annotated
+drivers too. Read so:
+
+.. table:: Flat timing of R18b with the diode pins kept in the networks
+
+   ==========================  ==============
+   figure                      value
+   ==========================  ==============
+   setup WNS (ns)              +0.036
+   hold WNS / TNS (ns)         -0.013 / -0.099
+   partially annotated         0 drivers
+   skew across the hierarchy   2.117
+   ==========================  ==============
+
+The hold misses left, -0.013 ns and less, lie at ``adc_pin[3][4]`` and
+``[8]``, the top's input registers of ADC channel 3, and at
+``g_port[2].u_port_regs/acc_q_q[12]`` and ``acc_q_q[4]``; sign-off,
+which times the partitions by their per-corner views, reads +0.033 ns as
+the worst hold. Earlier flat figures in the runs table (R15b to R17a)
+were read with the kit's libraries and the broken networks. The 1,204
+fully unannotated drivers are 1,121 clock-tree dummy loads, the two
+unread inputs ``apb_paddr[0]`` and ``[1]``, and 81 port buffers of the
+partitions and the top; why those 81 have no parasitics was not looked
+into.
 
 R18a, signed off in the same way (commit ``db5c3fe``, its pending row
 still in place), gives setup +0.069 ns and hold +0.025 ns, drc, lvs and

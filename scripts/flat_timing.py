@@ -30,7 +30,46 @@ def read_spef(path):
             else:
                 in_map = False
     blocks = ["*D_NET " + block for block in body.split("\n*D_NET ")] if body else []
+    internal = 0
+    for i, block in enumerate(blocks):
+        blocks[i], count = internalize(block)
+        internal += count
+    print(f"flat_timing: {path}: {internal} pins of {', '.join(PHYSICAL)} made internal nodes")
     return head, names, blocks
+
+
+# Cells that the flow's Verilog leaves out but its SPEF keeps as pins of a
+# net: the antenna diodes. A pin of a missing instance breaks the net's RC
+# network where the router's wire passes through it, and OpenSTA then leaves
+# the loads beyond it without wire (a partially annotated driver): on
+# R18b's top 239 drivers, among them the ECO's buffer at u_chan0's word_i[6]
+# output, whose register in g_port[0] read 0.00 ns of wire instead of
+# 0.245 ns. Such a pin becomes an internal node of its net.
+PHYSICAL = ("sg13g2_antennanp",)
+
+
+def internalize(block):
+    """Turn the pins of PHYSICAL cells in one *D_NET block into internal nodes."""
+    lines = block.split("\n")
+    net = lines[0].split()[1]
+    pins = []
+    kept = []
+    for line in lines:
+        fields = line.split()
+        if len(fields) >= 5 and fields[0] == "*I" and fields[3] == "*D" and fields[4] in PHYSICAL:
+            pins.append(fields[1])
+        else:
+            kept.append(line)
+    if not pins:
+        return block, 0
+    numbers = [int(m) for m in re.findall(re.escape(net) + r":(\d+)\b", block)]
+    start = max(numbers, default=0) + 1
+    rename = {pin: f"{net}:{start + k}" for k, pin in enumerate(pins)}
+    out = []
+    for line in kept:
+        fields = line.split(" ")
+        out.append(" ".join(rename.get(field, field) for field in fields))
+    return "\n".join(out), len(pins)
 
 
 def unit(head, key):

@@ -81,8 +81,9 @@ read_spef $::env(TOP_SPEF)
 report_parasitic_annotation -report_unannotated > $work/unannotated_$corner.txt
 set missing 0
 set stream [open $work/unannotated_$corner.txt]
+# Partially annotated drivers count too: their loads beyond a break in the
+# RC network are timed without wire (flat_timing.py, PHYSICAL).
 foreach line [split [read $stream] \n] {
-  if {[string match "Found*partially*" $line]} break
   if {![regexp {^ \S} $line]} continue
   set name [string trim $line]
   set pin [get_pins -quiet $name]
