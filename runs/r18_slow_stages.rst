@@ -230,9 +230,12 @@ the strip's top rows between x 1,677 and 2,107 um, under ``u_chan1`` and
 and ``g_port[2].u_port_regs``: cumulative ratios 2,008.4 and 2,003.1 at
 (1,759.8, 454.4) and (1,925.9, 454.4) um and 1,109.9 and 1,107.6 on
 Metal2, 1,857.9, 1,659.7 and 616.4 on Metal4, 302.1 and 253.7 on Metal3.
-The other two read 240.0 and 226.1 on Metal4. Which stage of R18b added
-the marks (the tree with the cascaded-gate balance, its routing, or the
-ECO) was not measured; sign-off's antenna check passes, since the
+The other two read 240.0 and 226.1 on Metal4. The same deck on R17b's
+routed top before the ECO (``base/6_final.gds``) gives the same 15 gates
+and 11 over 220 with the same ratios, and on R17a's final GDS 10 gates
+and 4 over 220 with R16a's ratios (552.7, 495.4, 442.6 and 240.8), so
+the marks came with R17b's tree and routing under the cascaded-gate
+balance, not with the ECO. Sign-off's antenna check passes, since the
 partition's LEF has no ``ANTENNAGATEAREA``. The gates were grouped from
 the deck's markers by hand (shapes within 0.6 um across and 2.5 um
 along), so the count of gates is a reading, not a check.
