@@ -8,7 +8,6 @@ cd "$(dirname "$0")/.."
 logs=build/signoff_all
 rm -rf "$logs"
 mkdir -p "$logs/status"
-cores=${NUM_CORES:-8}
 
 step() {
     local name=$1
@@ -48,17 +47,22 @@ step flow_top make -C flow top-all ${NUM_CORES:+NUM_CORES="$NUM_CORES"}
 wait "$channel_pid"
 cat "$logs/channel_checks.out"
 
-step signoff_top signoff run signoff/fireworm_bpm.toml -j "$cores"
+# The top's sign-off runs on cores 0 to 6 while the project's own checks
+# of the top run on 8 to 14; each reads only the final databases.
+top_checks() {
+    step scan_top taskset -c 8-14 scripts/dft/scan_shift.sh fireworm_bpm 6_final "$top_dir/6_final.odb" "$channel_dir/6_final.odb"
+    step xprop taskset -c 8-14 scripts/dft/xprop.sh
+    step gates_top taskset -c 8-14 scripts/dft/gate_check.sh fireworm_bpm "$top_dir/6_final.odb"
+    step floorplan_top make -C flow fireworm_bpm-check STAGE=6_final FLOW_VARIANT=eco CPU_LIST=8-14
+    step flat_timing taskset -c 8-14 scripts/flat_timing.sh --strict --channel "$channel_dir" --top "$top_dir"
+    step mode_power taskset -c 8-14 scripts/power/mode_power.sh --strict --partition "$channel_dir/6_final.v" --top "$top_dir/6_final.v"
+}
+top_checks >"$logs/top_checks.out" 2>&1 &
+checks_pid=$!
 
-# ---------------------------------------------------------------- project checks
-step scan_top scripts/dft/scan_shift.sh fireworm_bpm 6_final "$top_dir/6_final.odb" "$channel_dir/6_final.odb"
-step xprop scripts/dft/xprop.sh
-step gates_top scripts/dft/gate_check.sh fireworm_bpm "$top_dir/6_final.odb"
-step floorplan_top make -C flow fireworm_bpm-check STAGE=6_final FLOW_VARIANT=eco
-step flat_timing scripts/flat_timing.sh --strict --channel "$channel_dir" --top "$top_dir"
-channel_final=$channel_dir/6_final.v
-top_final=$top_dir/6_final.v
-step mode_power scripts/power/mode_power.sh --strict --partition "$channel_final" --top "$top_final"
+step signoff_top taskset -c 0-6 signoff run signoff/fireworm_bpm.toml -j 7
+wait "$checks_pid"
+cat "$logs/top_checks.out"
 
 # ---------------------------------------------------------------- tally
 passed=$(grep -l pass "$logs"/status/* | wc -l)
