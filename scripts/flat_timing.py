@@ -117,11 +117,21 @@ def main():
     def flat_name(name):
         return re.sub(r"(?<!\\)/", r"\\/", resolve(name, channel_names))
 
-    def full_node(node, instance, port):
+    # The port net's own internal nodes become nodes of the top net that it
+    # joins, numbered on from the top net's own. Named under the partition's
+    # net instead (u_chan2/acc_q[12]:12), OpenSTA took their grounded
+    # capacitances but dropped every coupling capacitance between them and
+    # another net, since neither node was then the D_NET's own: 0.065 of
+    # 0.141 pF on u_chan2's acc_q[12] output in R18b, whose buffer then
+    # drove 0.079 pF instead of the 0.148 pF that sign-off and the partition
+    # read, 0.08 ns early at the fast corner.
+    def full_node(node, instance, port, own=None):
         if node == port[0]:
             return f"{instance}:{port[1]}"
         if ":" in node:
             owner, _, pin = node.rpartition(":")
+            if own is not None and resolve(owner, channel_names) == own[0] and pin.isdigit():
+                return f"{own[1]}:{own[2] + int(pin)}"
             return f"{instance}/{flat_name(owner)}:{pin}"
         if resolve(node, channel_names) in port_nets:
             return f"{instance}:{resolve(node, channel_names)}"
@@ -156,21 +166,26 @@ def main():
             connections = list(parts["*CONN"])
             capacitors = [line.split()[1:] for line in parts["*CAP"]]
             resistors = [line.split()[1:] for line in parts["*RES"]]
+            numbers = [int(n) for n in re.findall(re.escape(head[1]) + r":(\d+)\b", block)]
+            base = max(numbers, default=0) + 1
             for instance, pin in segments:
                 name, channel = port_nets[pin]
                 port = (name, pin)
+                net = resolve(channel["head"][0].split()[1], channel_names)
+                own = (net, head[1], base)
+                base += 1 + max((int(n) for n in re.findall(r":(\d+)\b", "\n".join(channel["*CAP"] + channel["*RES"]))), default=0)
                 total += float(channel["head"][0].split()[2]) * capacitance
                 for line in channel["*CONN"]:
                     fields = line.split()
                     if fields[0] == "*I":
-                        fields[1] = full_node(fields[1], instance, port)
+                        fields[1] = full_node(fields[1], instance, port, own)
                         connections.append(" ".join(fields))
                 for line in channel["*CAP"]:
                     fields = line.split()[1:]
-                    capacitors.append([full_node(node, instance, port) for node in fields[:-1]] + [scaled(fields[-1], capacitance)])
+                    capacitors.append([full_node(node, instance, port, own) for node in fields[:-1]] + [scaled(fields[-1], capacitance)])
                 for line in channel["*RES"]:
                     fields = line.split()[1:]
-                    resistors.append([full_node(node, instance, port) for node in fields[:-1]] + [scaled(fields[-1], resistance)])
+                    resistors.append([full_node(node, instance, port, own) for node in fields[:-1]] + [scaled(fields[-1], resistance)])
                 joined += 1
 
             stitched.write(f"\n*D_NET {head[1]} {total:.6g}\n*CONN\n")
