@@ -134,6 +134,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SETUP_MARGIN     = 0.15
 export ECO_HOLD_MARGIN      = 0.05
 export ECO_HOLD_CELL        = sg13g2_dlygate4sd1_1
+# Hold kept on paths from input ports, for the flat reference of the port
+# budgets (eco.tcl). Off at 0; the top sets it.
+export ECO_PORT_HOLD_MARGIN = 0
 export ECO_PORT_BUFFER      = sg13g2_buf_1
 # Sign-off holds register clock pins to 150 ps at typical. The pin that
 # missed in R13a read 303 ps at slow in the ECO's extraction against 180

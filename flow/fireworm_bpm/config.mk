@@ -131,6 +131,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # paths of the 100 worst endpoints below the setup margin is buffered or
 # sized before the repairs (eco.tcl).
 export ECO_STAGE_SLEW = 0.5
+#
+# Port hold: timed flat, the partitions' registers move the reference of
+# the port budgets 0.18 ns earlier at the fast corner (R18b), and the
+# registers of ADC channel 3's inputs, adc_pin[3][*], missed hold by
+# 0.013 ns there with +0.155 ns in sign-off. Paths from input ports keep
+# 0.25 ns of hold: 0.05 ns of the ECO's own margin and 0.2 ns for the
+# reference.
+export ECO_PORT_HOLD_MARGIN = 0.25
 
 # ---------------------------------------------------------------- scan
 # Four chains on adc_clk and one on apb_pclk, after the partitions' 16

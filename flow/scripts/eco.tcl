@@ -398,6 +398,57 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 \
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# ---------------------------------------------------------------- hold in hand on input ports
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival (at_mean_arrival). This session and sign-off see the top's own
+# registers only; timed flat, the partitions' registers join the mean and
+# move the reference earlier: at the fast corner from
+# u_apb_bridge/snap_q[32] at 1.64 ns to u_chan0/u_cic/sum_q[12] at 1.46 ns
+# on R18b, where sign-off's +0.155 ns at adc_pin[3][4] read -0.013 ns flat
+# (runs/r19_port_hold.rst). A data endpoint that an input port reaches with
+# less than ECO_PORT_HOLD_MARGIN of hold gets a delay cell at its pin, up
+# to three in turn. Off at 0; asynchronous pins are left to the reset's
+# own budget.
+set port_hold_cells 0
+if {$::env(ECO_PORT_HOLD_MARGIN) > 0} {
+  set port_inputs [all_inputs -no_clocks]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set added 0
+    foreach path_end [find_timing_paths -path_delay min -from $port_inputs \
+        -slack_max $::env(ECO_PORT_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      if {[regexp {^(RESET_B|SET_B|RESET|SET)$} $pin_name]} {
+        puts "eco: port hold at [get_full_name $pin], slack [sta::format_time [$path_end slack] 3], asynchronous pin left"
+        continue
+      }
+      set net [$iterm getNet]
+      incr port_hold_cells
+      incr added
+      set cell [odb::dbInst_create $block $delay_master eco_port_hold_$port_hold_cells]
+      set delayed [odb::dbNet_create $block eco_port_hold_net_$port_hold_cells]
+      $iterm disconnect
+      $iterm connect $delayed
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $delayed
+      set box [$iterm getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      puts "eco: port hold delay cell at [get_full_name $pin], slack [sta::format_time [$path_end slack] 3]"
+    }
+    puts "eco: port hold pass $pass, $added delay cells"
+    if {$added == 0} {
+      break
+    }
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # ---------------------------------------------------------------- drivers over their capacitance limit
 # repair_design judges a net by its own estimate of the wire, and left
 # buf_1 port buffers driving up to 335 fF of routed wire against their
@@ -714,6 +765,7 @@ foreach {label value} [list \
     "slow stage buffers"             $stage_buffers \
     "new rebuffer chain cells removed" [llength $chain_cells] \
     "delay cells at endpoints"       $hold_cells \
+    "port hold delay cells"          $port_hold_cells \
     "drivers sized up for capacitance" $upsized \
     "clock drivers sized up for slew"  $clock_upsized \
     "path cells tried for sizing"    $path_tries \
