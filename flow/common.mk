@@ -64,6 +64,9 @@ export GPL_TIMING_DRIVEN              = 0
 export PLACE_DENSITY                  = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(HOOKS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL          = $(HOOKS)/root_gates.tcl
+# Port buffers moved to their pins after global placement (port_buffers.tcl,
+# sourced by root_gates.tcl). Off at 0.
+export PORT_BUFFERS_AT_PINS ?= 0
 export POST_RESIZE_TCL                = $(HOOKS)/supplies.tcl
 export POST_DETAIL_PLACE_TCL          = $(HOOKS)/place_repair.tcl
 export SKIP_REPORT_METRICS            = 0

@@ -11,6 +11,7 @@
 source [file join [file dirname [info script]] strip_bands.tcl]
 strip_bands_release
 source [file join [file dirname [info script]] sram_regs.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # The chains were stitched on the first placement. Stitched again on this
 # one, with the SRAM registers at their pins, fewer scan hops cross the
