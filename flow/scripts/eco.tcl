@@ -384,8 +384,8 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 \
   }
   set net [$iterm getNet]
   incr hold_cells
-  set cell [odb::dbInst_create $block $delay_master eco_hold_$hold_cells]
-  set delayed [odb::dbNet_create $block eco_hold_net_$hold_cells]
+  set cell [odb::dbInst_create $block $delay_master $::env(ECO_REPORT)_hold_$hold_cells]
+  set delayed [odb::dbNet_create $block $::env(ECO_REPORT)_hold_net_$hold_cells]
   $iterm disconnect
   $iterm connect $delayed
   [$cell findITerm A] connect $net
@@ -429,8 +429,8 @@ if {$::env(ECO_PORT_HOLD_MARGIN) > 0} {
       set net [$iterm getNet]
       incr port_hold_cells
       incr added
-      set cell [odb::dbInst_create $block $delay_master eco_port_hold_$port_hold_cells]
-      set delayed [odb::dbNet_create $block eco_port_hold_net_$port_hold_cells]
+      set cell [odb::dbInst_create $block $delay_master $::env(ECO_REPORT)_port_hold_$port_hold_cells]
+      set delayed [odb::dbNet_create $block $::env(ECO_REPORT)_port_hold_net_$port_hold_cells]
       $iterm disconnect
       $iterm connect $delayed
       [$cell findITerm A] connect $net
