@@ -2,6 +2,11 @@
 # Makefile               ORFS runs of the partition and the top
 # ==============================================================================
 
+# A recipe that fails part way, such as the ECO's second round after the
+# first has written 6_1_fill.odb, leaves no target that a later make would
+# take as done.
+.DELETE_ON_ERROR:
+
 BUILD_DIR   ?= $(abspath $(CURDIR)/../build/flow)
 PROJECT_DIR := $(abspath $(CURDIR)/..)
 SCRIPTS     := $(CURDIR)/scripts
