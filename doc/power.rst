@@ -442,11 +442,14 @@ load. The target cannot be reached from the front end alone.
 8.2 Attempts so far
 -------------------
 
-The two reductions made so far are listed below (R04, synthesized
-netlists, zero wire load). Together they moved the orbit-only ratio from
-90.3 % to 89.6 %.
+The three reductions tried are listed below, each measured on netlists
+that ``mode_power.sh --source own --wire-load zero`` synthesized from the
+RTL before and after it. The first two (R04) are in the RTL and together
+moved the orbit-only ratio from 90.3 % to 89.6 %. The third (section 8.3)
+moved it from 88.7 % to 88.1 % and is kept on the branch
+``orbit-mixer-integrator``, not in the RTL, because of its timing.
 
-.. table:: Reductions made
+.. table:: Reductions tried
 
    ==========================================================  =====================================================
    reduction                                                   effect
@@ -455,44 +458,91 @@ netlists, zero wire load). Together they moved the orbit-only ratio from
                                                                1.24 mW
    sample and table values in sign and magnitude               ``chan_mixer`` 8.33 to 6.71 mW, ``chan_nco`` 5.50 to
                                                                4.61 mW
+   mixer products added into the integrators in their cycle    ``chan_mixer`` 6.38 to 5.54 mW, ``chan_cic`` 3.19 to
+                                                               2.49 mW, ``front`` root gate 0.55 to 0.46 mW
    ==========================================================  =====================================================
 
-8.3 Proposal: mixer and integrator in one stage
------------------------------------------------
+8.3 Mixer and integrator in one stage
+-------------------------------------
 
-Each channel registers the two mixer products (2 x 23 bits and two signs)
-and then adds them into the integrators in the next cycle. The products
-can instead go into the integrators in the mixer's own cycle. The
-integrator value, shifted left by 9, joins the partial-product tree as
-one more row, and the rounding stays exact, because for an integer sum
-*S* and product magnitude *m*
+Each channel registers the two mixer products (2 x 23 bits and two
+signs) and adds them into the integrators in the next cycle. On the
+branch ``orbit-mixer-integrator`` the products go into the integrators
+in the mixer's own cycle. The
+integrator value, shifted left by 9 with the rounding constant below it,
+joins the partial-product tree as one more row, and the rounding stays
+exact, because for an integer sum *S* and product magnitude *m*
 
 .. code-block:: text
 
    S + floor((m + 256) / 512)  = floor((512 S + 256 + m) / 512)
    S - floor((m + 255) / 512)  = floor((512 S + 256 - m) / 512)
 
-so the words stay bit for bit those of the specification. The negative
-case enters the tree as the inverted carry-save pair of the product with
-a constant. The turn flags of ``chan_input`` lose one stage to match.
+so the words stay bit for bit those of the specification. For a negative
+product the row and the total are inverted instead of the product, since
+``~(~(512 S + 256) + m)`` is ``512 S + 256 - m``, so the magnitude
+product stays unsigned and synthesis builds one tree with the row in it.
+``scripts/mixer_sum_test.sh`` checks both sums of ``chan_mixer`` against
+the model's ``wrap(S + rnd(x * c, 9), 32)`` on the cases of
+``tests/cases/mixer_sum`` (largest products, ties at 256 modulo 512, a
+set sign on a zero magnitude, the 32-bit wrap) and on a million random
+ones.
+
+The turn flags keep their four stages, so the dump, its flags and the
+position latency (183 cycles) do not move. The integrators restart one
+stage ahead of ``mix_start``, on ``sum_start`` from ``chan_input``, and
+the word registers take the finished sum in that cycle, with the ok flag
+of the same stage. Every word that the dump marks good has been taken,
+and one taken for a dump without ``dump_ok`` is never read.
 
 This removes the 192 product flops of the four channels from the
-sample-rate clock. Their sequential power is 1.54 mW, and the front tree
-costs 6.2 uW for each of the 1,048 flops that it clocks every cycle,
-about 1.2 mW for these 192 (0.6 mW if only their 24 leaf buffers go). A
-flop clocked every cycle in the front end thus costs about 14 uW, 8.0 uW
-of its own and 6.2 uW of tree. The integrators' own 33-bit adders (part
-of the 1.50 mW of logic in ``chan_cic``) are taken as no more than the
-row and the wider final adder that replace them. The expected saving is
-about 2.4 mW in full load and in orbit-only, which moves the ratio from
-85.5 % to 85.1 %.
+sample-rate clock. Their sequential power was estimated at 1.54 mW, and the front tree at 6.2 uW for each of the 1,048
+flops that it clocks every cycle, about 1.2 mW for these 192 (0.6 mW if
+only their 24 leaf buffers go). A flop clocked every cycle in the front
+end thus costs about 14 uW, 8.0 uW of its own and 6.2 uW of tree. The
+expected saving was about 2.4 mW in full load and in orbit-only, which
+would move the routed ratio from 85.5 % to 85.1 %.
+
+On the Yosys netlists without wires the change gave the figures below.
+The 192 flops took 1.75 mW and the ``front`` root gates 0.10 mW less,
+while the logic of mixers and integrators together rose from 5.43 to
+5.65 mW with the row, the 41-bit final adder and the sign inversions.
+These netlists have no clock tree, so the tree's share is not in the
+figures. Idle is unchanged, and its ratio rises from 10.2 % to 10.8 %
+of the smaller full load. The routed databases were not rebuilt.
+
+.. table:: Mixer and integrator in one stage, Yosys netlists without wires (estimate, typical corner)
+
+   ==========  ==========  ==========  ==========
+   mode        before      after       change
+   ==========  ==========  ==========  ==========
+   full load   30.91 mW    29.28 mW    -1.62 mW
+   orbit-only  27.42 mW    25.80 mW    -1.63 mW
+   idle        3.09 mW     3.09 mW     0.00 mW
+   ==========  ==========  ==========  ==========
 
 The risk is timing. On the routed partition at the slow corner (OpenSTA
 ``report_checks`` to the ``u_mixer`` registers, with the partition's SDC
-and SPEF and propagated clocks), the mixer's worst path has 0.55 ns of
-slack and the integrators' 1.37 ns. The extra row and the final adder
-widened from 33 to 41 bits add about two adder levels to the mixer's
-path.
+and SPEF and propagated clocks), the mixer's worst path had 0.55 ns of
+slack and the integrators' 1.37 ns. The partition was synthesized again
+with Yosys, with the flow's Kogge-Stone carry map and ABC's speed script
+at 8.5 ns, and read at the slow corner with the partition's SDC, ideal
+clocks and no wires. Before the change the worst path into the product
+registers had 0.81 ns of slack (``sample_magnitude[3]`` of ``u_input``
+to ``in_phase_magnitude[22]`` of ``u_mixer``). After it the worst path
+into the integrators has 0.11 ns (``sample_magnitude[4]`` to
+``sum_i[30]`` of ``u_cic``), 0.70 ns less, and is the partition's worst
+register-to-register path. The routed partition, from the flow's own
+synthesis, kept 0.26 ns less on the mixer path than this estimate gives
+it, so the stage may need the flow's repair to close, or fail, once the
+partition is routed again.
+
+The change stays out of the RTL. It gains 0.6 points, where the routed design misses
+the target by 10.8, while it takes the partition's worst path from
+0.81 to 0.11 ns before routing, at the sample rate where both levels now
+close. The branch holds the RTL, its unit bench
+(``scripts/mixer_sum_test.sh``) and these figures; the bench's 12 runs
+passed on it with the model compare.
 
 The other candidates give less.
 
