@@ -64,6 +64,9 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R17  fireworm_bpm    ECO, R17b      -0.151      -0.229      +0.044      0         —      —             b89d302
    R18  fireworm_bpm    ECO, R18a      +0.069      0.000       +0.025      0         0      738,390       db5c3fe
    R18  fireworm_bpm    ECO, R18b      +0.036      0.000       +0.033      0         0      741,950       b378e16
+   R19  fireworm_bpm    ECO, R19       +0.080      0.000       +0.030      0         0      743,840       ca40212
+   R19  bpm_channel     make signoff   +0.138      0.000       +0.049      0         0      441,449       4d69fb3
+   R19  fireworm_bpm    make signoff   +0.036      0.000       +0.033      0         0      741,950       4d69fb3
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -138,3 +141,9 @@ slow-stage step on copies of R17a's routed top (R18a, sign-off's figures
 and the ECO's TNS; its sign-off fails on one register output at 328 fF
 against 300 fF) and of R17b's (R18b, with sign-off's figures: ``SIGNOFF
 PASS fireworm_bpm: 30 passed``).
+
+The R19 rows (``runs/r19_port_hold.rst``) are the ECO with 0.25 ns of
+hold on paths from input ports on a copy of R17b's routed top (its
+sign-off failed ``clocks`` on port skew, 0.509 ns against 0.5 ns, so the
+step is off again), and a clean ``make signoff`` of ``4d69fb3``, which
+gave ``SIGNOFF PASS`` at both levels and repeated R17a and R18b.

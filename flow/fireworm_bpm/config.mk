@@ -135,10 +135,12 @@ export ECO_STAGE_SLEW = 0.5
 # Port hold: timed flat, the partitions' registers move the reference of
 # the port budgets 0.18 ns earlier at the fast corner (R18b), and the
 # registers of ADC channel 3's inputs, adc_pin[3][*], missed hold by
-# 0.013 ns there with +0.155 ns in sign-off. Paths from input ports keep
-# 0.25 ns of hold: 0.05 ns of the ECO's own margin and 0.2 ns for the
-# reference.
-export ECO_PORT_HOLD_MARGIN = 0.25
+# 0.013 ns there with +0.155 ns in sign-off. With 0.25 ns on paths from
+# input ports, R19 passed flat hold (+0.050 ns) but moved the port
+# registers' clocks enough that sign-off's port skew at slow read 0.509
+# ns against 0.5 (R18b 0.49981 ns), so the step stays off until the top's
+# port registers have clock margin (runs/r19_port_hold.rst).
+export ECO_PORT_HOLD_MARGIN = 0
 
 # ---------------------------------------------------------------- scan
 # Four chains on adc_clk and one on apb_pclk, after the partitions' 16

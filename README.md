@@ -32,8 +32,9 @@ clean `make signoff` of `92129d7` (`runs/r16_views.rst`). Rows marked
 R18b give the top of commit `b378e16`: R17b's routed top (the clean run
 of `ef6b4e2` through placement, its tree with the cascaded-gate balance)
 through the ECO of `5b559ef`, signed off with `SIGNOFF PASS fireworm_bpm`
-against R17a's partition (`runs/r18_slow_stages.rst`); it was assembled
-from runs on copies, not built by one `make signoff`.
+against R17a's partition (`runs/r18_slow_stages.rst`); a clean `make
+signoff` of `4d69fb3` rebuilt both levels and repeated them figure for
+figure (R19, `runs/r19_port_hold.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
@@ -51,7 +52,7 @@ from runs on copies, not built by one `make signoff`.
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,173.50 um (7,994,655 um2, 1.69:1) | R15b |
 | channels between partitions | at most 40 um | 39.84 um each | R13a |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 2.117 ns between registers, **open**; flat setup +0.036 ns, hold -0.013 ns on 4 endpoints (**open**), each corner on its own parasitics, read with the flow's libraries and the antenna diodes' pins kept in the RC networks (R18b; until R17a the check read the kit's later library revision and broken networks: R17a 2.089 ns, -0.339 and -0.056 ns) | R18b, `scripts/flat_timing.sh` |
+| skew across the hierarchy | at most 0.8 ns | 2.117 ns between registers, **open**; flat setup +0.036 ns, hold -0.013 ns at `adc_pin[3][*]` from the ADC inputs (**open**), each corner on its own parasitics, read with the flow's libraries, the antenna diodes' pins kept in the RC networks and the partition port nets' coupling kept (clean `make signoff` of `4d69fb3`, R19; until R17a the check read the kit's later library revision and broken networks: R17a 2.089 ns, -0.339 and -0.056 ns) | R19, `scripts/flat_timing.sh` |
 | scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops (R12); top 21 chains shift and unload after reset on the routed netlist, the 10 flops of the specification's unscanned table outside them (R18b; first R13a) | R12, R18b, `scripts/dft/scan_shift.sh` |
 | bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20 (R12); top 99.895 % and 99.58 %, 28 of 30 and 16 of 20 (R13a); the 8 survivors change no top output in 15 runs each, one of them a partition port (`signoff/pending`) | R12, R13a |
 | gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R12, R13a |
@@ -113,12 +114,29 @@ R17b's routed top this gives `SIGNOFF PASS fireworm_bpm: 30 passed`
 (R18b: setup +0.036 ns, hold +0.033 ns), and the cascaded-gate balance
 is now on at the top (`CTS_GATE_BALANCE` 0.05). With `SIGNOFF PASS
 bpm_channel: 29 passed` from R17a, both levels pass sign-off, but from
-runs on copies: a clean `make signoff` of the current commit has not been
-run. The project's flat-timing check read the kit's later library
+runs on copies (R19 then rebuilt both in one clean `make signoff`). The project's flat-timing check read the kit's later library
 revision instead of the flow's until R18, and its RC networks broke at
 the antenna diodes, which the flow's Verilog leaves out; with both
 fixed its setup equals sign-off's (+0.036 ns) and its hold reads
 -0.013 ns on 4 endpoints.
+
+R19 (`runs/r19_port_hold.rst`): a clean `make signoff` of `4d69fb3`
+(4 h 51 min on this machine) gave `SIGNOFF PASS bpm_channel: 29 passed`
+and `SIGNOFF PASS fireworm_bpm: 31 passed` from one run, repeating R17a
+and R18b figure for figure; its project checks pass but for flat timing
+(skew across the hierarchy 2.117 ns, hold -0.013 ns) and the orbit-only
+power (85.8 %). The flow of the current commit builds the same design:
+the steps added since are off. The flat check had dropped the coupling
+capacitance of partition port nets; with that fixed its last hold misses
+are the ADC pin registers, whose input budgets count from a reference
+register 0.18 ns earlier when the partitions' registers are counted. An
+ECO step that keeps 0.25 ns of hold on input paths passed flat hold on
+a copy (R19) but broke sign-off's port skew by 9 ps, so it is off. The
+strict antenna marks come from the partition's port buffers, standing
+about a millimetre from their pins; a flow option moves them to the pins
+and is off until a full rebuild has been run with it. A third orbit-only
+reduction (88.7 to 88.1 % on synthesized netlists) stays on the branch
+`orbit-mixer-integrator` for its timing.
 
 **The design is not signed off as a whole.** The rows of
 `signoff/pending` hold back the design: hierarchy_skew, flat_timing,
