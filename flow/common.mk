@@ -141,6 +141,11 @@ export ECO_HOLD_CELL        = sg13g2_dlygate4sd1_1
 # budgets (eco.tcl). Off at 0; the top sets it.
 export ECO_PORT_HOLD_MARGIN = 0
 export ECO_PORT_BUFFER      = sg13g2_buf_1
+# Port registers more than ECO_PORT_CLOCK_LEAD ns ahead of their clock's
+# mean arrival at slow get an ECO_PORT_CLOCK_CELL ahead of the clock pin
+# (eco_extract.tcl lists them, eco.tcl inserts). Off at 0; the top sets it.
+export ECO_PORT_CLOCK_LEAD  = 0
+export ECO_PORT_CLOCK_CELL  = sg13g2_dlygate4sd1_1
 # Sign-off holds register clock pins to 150 ps at typical. The pin that
 # missed in R13a read 303 ps at slow in the ECO's extraction against 180
 # ps at typical in sign-off, so 0.20 ns at slow stands for about 120 ps.

@@ -138,9 +138,13 @@ export ECO_STAGE_SLEW = 0.5
 # 0.013 ns there with +0.155 ns in sign-off. With 0.25 ns on paths from
 # input ports, R19 passed flat hold (+0.050 ns) but moved the port
 # registers' clocks enough that sign-off's port skew at slow read 0.509
-# ns against 0.5 (R18b 0.49981 ns), so the step stays off until the top's
-# port registers have clock margin (runs/r19_port_hold.rst).
-export ECO_PORT_HOLD_MARGIN = 0
+# ns against 0.5 (R18b 0.49981 ns, runs/r19_port_hold.rst). The one
+# register at that edge is the last flop of a scan chain,
+# g_port[3].u_port_regs/cfg_nco_phase[25], which drives scan_out[19]; every
+# port register more than 0.40 ns ahead of its clock's mean at slow now
+# takes a delay cell ahead of its clock pin, and the port hold step is on.
+export ECO_PORT_CLOCK_LEAD  = 0.40
+export ECO_PORT_HOLD_MARGIN = 0.25
 
 # ---------------------------------------------------------------- scan
 # Four chains on adc_clk and one on apb_pclk, after the partitions' 16

@@ -262,6 +262,45 @@ if {$::env(ECO_STAGE_SLEW) > 0} {
 }
 puts "eco: slow stages: $stage_sized sized, $stage_buffers buffered"
 
+# ---------------------------------------------------------------- early port registers
+# Each port register that the previous extraction found more than
+# ECO_PORT_CLOCK_LEAD ahead of its clock's mean arrival at slow
+# (eco_extract.tcl) gets an ECO_PORT_CLOCK_CELL ahead of its clock pin, at
+# the pin. On the top of 4d69fb3 a dlygate4sd1_1 there moved the clock of
+# cfg_nco_phase[25] 0.205 ns later at slow (0.101 ns for a buf_1), at a
+# slew of 0.042 ns; the hold and setup repairs below then see the moved
+# clock.
+set port_clock_cells 0
+set port_clock_file [file join $::env(RESULTS_DIR) $::env(ECO_PARASITICS).port_clocks]
+if {$::env(ECO_PORT_CLOCK_LEAD) > 0} {
+  if {![file exists $port_clock_file]} {
+    error "eco: no list of early port registers $port_clock_file"
+  }
+  set channel [open $port_clock_file]
+  set port_clock_lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach line $port_clock_lines {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+) ([0-9.]+)$} $line -> pin_name clock lead]} {
+      error "eco: unparsed line in $port_clock_file: $line"
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+      error "eco: early port register clock pin $pin_name not in this netlist"
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    incr port_clock_cells
+    insert_buffer -buffer_cell $::env(ECO_PORT_CLOCK_CELL) -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name $::env(ECO_REPORT)_port_clock_$port_clock_cells
+    puts "eco: port register clock $pin_name ($clock, $lead ns ahead of the mean), $::env(ECO_PORT_CLOCK_CELL) at its pin"
+  }
+}
+puts "eco: early port registers: $port_clock_cells clock cells"
+
 # ---------------------------------------------------------------- parasitics of the routed wires
 # The corners are extracted and scaled by eco_extract.tcl in a session of
 # its own. Extraction here would rewrite every wire in tree order, and
@@ -766,6 +805,7 @@ foreach {label value} [list \
     "new rebuffer chain cells removed" [llength $chain_cells] \
     "delay cells at endpoints"       $hold_cells \
     "port hold delay cells"          $port_hold_cells \
+    "port register clock cells"      $port_clock_cells \
     "drivers sized up for capacitance" $upsized \
     "clock drivers sized up for slew"  $clock_upsized \
     "path cells tried for sizing"    $path_tries \

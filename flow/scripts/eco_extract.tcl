@@ -100,3 +100,81 @@ set channel [open $prefix.stages w]
 puts -nonewline $channel [join [lmap line $stage_lines {string cat $line "\n"}] ""]
 close $channel
 puts "eco_extract: [llength $stage_lines] slow stages listed in $prefix.stages"
+
+# ---------------------------------------------------------------- early port registers
+# Sign-off holds every register on a path from an input port or to an
+# output port within 0.5 ns of the mean clock arrival of its clock's
+# registers, at every corner. On the top of the clean make signoff of
+# 4d69fb3 a chain's last flop, g_port[3].u_port_regs/cfg_nco_phase[25]
+# (it drives scan_out[19]), stood 0.4998 ns ahead of that mean at slow,
+# and the ECO's port hold step of R19 moved it to 0.509 ns
+# (runs/r19_port_hold.rst). Each such register whose clock pin arrives
+# more than ECO_PORT_CLOCK_LEAD ahead of the mean at slow is listed here,
+# and the next round puts an ECO_PORT_CLOCK_CELL ahead of its clock pin
+# (eco.tcl). One line a register: clock pin, clock, lead at slow (ns).
+# The arrivals and the mean are those of sign-off's SDC helper
+# (clock_arrival, read by at_mean_arrival in the SDC).
+set port_clock_lines {}
+if {$::env(ECO_PORT_CLOCK_LEAD) > 0} {
+  if {![namespace exists ::clock_arrival]} {
+    error "eco_extract: the SDC did not load the clock_arrival helper"
+  }
+  set port_registers [dict create]
+  proc eco_register_clock_pin {pins} {
+    foreach pin $pins {
+      if {[get_property $pin is_register_clock]} {
+        return $pin
+      }
+    }
+    return ""
+  }
+  foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path_end pin]
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach path_end [find_timing_paths -path_delay max -to [all_outputs] \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [eco_register_clock_pin [[$path_end path] pins]]
+    if {$pin ne ""} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  dict for {clock pins} $latencies {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        error "eco_extract: no slow-corner arrival at [get_full_name $pin]"
+      }
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    set listed 0
+    set ports 0
+    dict for {pin corners} $pins {
+      if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+        continue
+      }
+      incr ports
+      set lead [expr {($mean - [dict get $corners slow]) * 1e9}]
+      if {$lead > $::env(ECO_PORT_CLOCK_LEAD)} {
+        lappend port_clock_lines [format "%s %s %.4f" [get_full_name $pin] $clock $lead]
+        incr listed
+      }
+    }
+    puts [format "eco_extract: %s: %d registers, mean %.4f ns at slow, %d port registers, %d ahead by more than %s ns" \
+      $clock $count [expr {$mean * 1e9}] $ports $listed $::env(ECO_PORT_CLOCK_LEAD)]
+  }
+}
+set channel [open $prefix.port_clocks w]
+puts -nonewline $channel [join [lmap line $port_clock_lines {string cat $line "\n"}] ""]
+close $channel
+puts "eco_extract: [llength $port_clock_lines] early port registers listed in $prefix.port_clocks"
