@@ -112,12 +112,14 @@ puts "eco_extract: [llength $stage_lines] slow stages listed in $prefix.stages"
 # more than ECO_PORT_CLOCK_LEAD ahead of the mean at slow is listed here,
 # and the next round puts an ECO_PORT_CLOCK_CELL ahead of its clock pin
 # (eco.tcl). One line a register: clock pin, clock, lead at slow (ns).
-# The arrivals and the mean are those of sign-off's SDC helper
-# (clock_arrival, read by at_mean_arrival in the SDC).
+# The arrivals and the mean are those of sign-off's SDC helper, which the
+# project's SDC sources for at_mean_arrival.
 set port_clock_lines {}
 if {$::env(ECO_PORT_CLOCK_LEAD) > 0} {
+  # The written SDC of a stage has the arrivals resolved; the helper is
+  # loaded as the project's SDC loads it.
   if {![namespace exists ::clock_arrival]} {
-    error "eco_extract: the SDC did not load the clock_arrival helper"
+    source /opt/signoff/sdc.tcl
   }
   set port_registers [dict create]
   proc eco_register_clock_pin {pins} {
