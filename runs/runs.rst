@@ -67,6 +67,7 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R19  fireworm_bpm    ECO, R19       +0.080      0.000       +0.030      0         0      743,840       ca40212
    R19  bpm_channel     make signoff   +0.138      0.000       +0.049      0         0      441,449       4d69fb3
    R19  fireworm_bpm    make signoff   +0.036      0.000       +0.033      0         0      741,950       4d69fb3
+   R20  fireworm_bpm    ECO, R20a      +0.076      0.000       +0.032      0         0      743,946       bdec856
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -147,3 +148,9 @@ hold on paths from input ports on a copy of R17b's routed top (its
 sign-off failed ``clocks`` on port skew, 0.509 ns against 0.5 ns, so the
 step is off again), and a clean ``make signoff`` of ``4d69fb3``, which
 gave ``SIGNOFF PASS`` at both levels and repeated R17a and R18b.
+
+The R20 row (``runs/r20_port_clock.rst``) is the top's ECO stage of
+``bdec856`` (a delay cell ahead of the clock pin of each port register
+more than 0.40 ns ahead of the mean, and 0.25 ns of hold on paths from
+input ports) on a copy of the clean run of ``4d69fb3``, with sign-off's
+figures: ``SIGNOFF PASS fireworm_bpm: 31 passed``, port skew 0.359 ns.

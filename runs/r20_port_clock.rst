@@ -1,0 +1,113 @@
+.. ======================================================================
+.. r20_port_clock.rst       R20, clock cells at early port registers
+.. ======================================================================
+
+==============================================================
+R20: clock cells at early port registers, port hold in the ECO
+==============================================================
+
+1. The register at the port skew limit
+======================================
+
+Sign-off's ``clocks`` check holds each register on a path from an input
+port or to an output port within 0.5 ns of its clock's mean arrival (the
+mean over every register of that clock). The clean ``make signoff`` of
+``4d69fb3`` (R19) passed it at slow by 0.2 ps::
+
+   pass port_skew/func/slow_1p08V_125C/adc_clk: 0.49981 ns (at most 0.5),
+   g_port[3].u_port_regs/cfg_nco_phase[25]$_DFF_PN0_/CLK at 3.613, mean 4.113;
+   0 of 147 port registers over
+
+and R19's copy with the ECO's port hold step failed it at 0.509 ns.
+Read on that run's routed top (OpenROAD, sign-off's slow SPEF and the
+flow's libraries), the register is the last flop of a scan chain: its
+``Q`` drives ``scan_out[19]`` through the port buffer, a path to an
+output port that sign-off times in ``func`` as well. Of the 154 port
+registers that the ECO's extraction finds for ``adc_clk`` (paths from
+input ports and to output ports; sign-off counts 147), it is the only
+one more than 0.42 ns ahead of the mean. Registers that only reach the
+partitions' pins stand up to 0.54 ns ahead (``g_port[3]``'s
+``cfg_beam_thresh[*]``), but sign-off does not count them among the port
+registers.
+
+A cell ahead of its clock pin, inserted on a copy of that database and
+timed with the placement estimate for the new nets:
+
+.. table:: Clock arrival at ``cfg_nco_phase[25]``, slow, late derate included (ns)
+
+   ============================  ==========  ===========  =============
+   cell ahead of the clock pin   arrival     added        slew at pin
+   ============================  ==========  ===========  =============
+   none                          3.794       —            0.040
+   ``sg13g2_buf_1``              3.893       0.101        0.037
+   ``sg13g2_buf_2``              3.899       0.107        0.030
+   ``sg13g2_dlygate4sd1_1``      4.007       0.215        0.042
+   ============================  ==========  ===========  =============
+
+The ECO's extraction now lists each port register more than
+``ECO_PORT_CLOCK_LEAD`` ahead of its clock's mean at slow, with the
+arrivals of sign-off's SDC helper (``clock_arrival``, which the SDC
+sources for ``at_mean_arrival``), and the next round puts an
+``ECO_PORT_CLOCK_CELL`` ahead of each one's clock pin, at the pin,
+before the repairs (commits ``6788881`` and ``bdec856``; ``flow/backend.rst``,
+section 5). The top sets a lead of 0.40 ns and the
+``dlygate4sd1_1``, and the port hold step is on again at 0.25 ns.
+
+2. R20a: the ECO of this commit on the clean run's routed top
+=============================================================
+
+R20a takes a copy of the clean ``make signoff`` of ``4d69fb3`` (R19,
+both levels, the top's base ``6_final`` and the partition's views) and
+runs the top's ECO stage of ``bdec856`` alone (``make
+.../eco/6_final.gds``, 7 threads on cores 0 to 6). Every stage before
+the ECO is the same in both commits, so this is the top that a
+``make signoff`` of ``bdec856`` builds, though not run as one.
+
+.. table:: R20a ECO, the ECO's own extraction (slow setup, fast hold, ns)
+
+   ===============================  ================  ================
+   step                             R19 clean run     R20a
+   ===============================  ================  ================
+   before (``eco_before``)          -0.741 / -0.031   -0.741 / -0.031
+   early port registers listed      —                 1 (0.515 ns ahead)
+   port register clock cells        —                 1
+   slow stages, sized/buffered      6 / 95            6 / 95
+   port hold delay cells            none              119 + 2
+   first round, routed              —                 +0.097 / +0.005
+   second round, routed             +0.036 / +0.051   +0.076 / +0.051
+   result                           second round      second round
+   run time of the two rounds       —                 3,075 s + 1,065 s
+   ===============================  ================  ================
+
+The second round's extraction lists no early port register, so the one
+cell of the first round brought ``cfg_nco_phase[25]`` inside the lead.
+Slew and capacitance limits are clean after both rounds.
+
+``signoff run signoff/fireworm_bpm.toml -j 7`` on R20a (7 threads, cores
+0 to 6) gave ``SIGNOFF PASS fireworm_bpm: 31 passed; not applicable:
+frozen, rebuilt, faults``, with the partition's sign-off of R19 beside
+it. ``scripts/flat_timing.sh --strict`` on R20a and R19's partition:
+
+.. table:: R20a against the clean run of ``4d69fb3`` (R19), sign-off and flat (ns)
+
+   ==============================  ===============  ===============
+   figure                          R19 clean run    R20a
+   ==============================  ===============  ===============
+   sign-off setup, slow            +0.036           +0.076
+   sign-off hold, fast             +0.033           +0.032
+   port skew, func, slow, adc_clk  0.49981          0.35901
+   register at the port skew       ``cfg_nco_       ``u_stream_out/
+                                   phase[25]``      fa_data[25]``
+   IR drop                         0.978 %          0.979 %
+   sign-off power                  56.88 mW         56.96 mW
+   cell area                       741,950 um2      743,946 um2
+   flat setup                      +0.036           +0.076
+   flat hold                       -0.013           +0.049
+   skew across the hierarchy       2.117            2.152
+   ==============================  ===============  ===============
+
+The worst setup path is ``u_gain_loop/g_mult[1].u_mult/low[0]`` to
+``u_gain_loop/den[47]`` as in R18b and R19 (``runs/r20a_worst_path.txt``).
+Flat hold passes; the flat check now fails on the skew across the
+hierarchy alone (pending row ``hierarchy_skew``). R20a was not a clean
+``make signoff``.

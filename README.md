@@ -38,7 +38,7 @@ figure (R19, `runs/r19_port_hold.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b; R17a -0.136 ns) | R12, R17a, R18b |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a |
 | DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (sign-off, R18b); the strict antenna deck of `signoff/pending` marks 11 gates over 220, worst 2,008.4, the same before R18b's ECO (R18b; R16a and R17a 4 gates, worst 552.7), **open** | R12, R16, R18b |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 0.978 % at the workload (sign-off, R18b; R15b 1.033 % VDD and 0.967 % VSS); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
@@ -52,7 +52,7 @@ figure (R19, `runs/r19_port_hold.rst`).
 | die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,173.50 um (7,994,655 um2, 1.69:1) | R15b |
 | channels between partitions | at most 40 um | 39.84 um each | R13a |
 | partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 2.117 ns between registers, **open**; flat setup +0.036 ns, hold -0.013 ns at `adc_pin[3][*]` from the ADC inputs (**open**), each corner on its own parasitics, read with the flow's libraries, the antenna diodes' pins kept in the RC networks and the partition port nets' coupling kept (clean `make signoff` of `4d69fb3`, R19; until R17a the check read the kit's later library revision and broken networks: R17a 2.089 ns, -0.339 and -0.056 ns) | R19, `scripts/flat_timing.sh` |
+| skew across the hierarchy | at most 0.8 ns | 2.117 ns between registers, **open** (R20a 2.152 ns); flat setup +0.036 ns, hold -0.013 ns at `adc_pin[3][*]` from the ADC inputs, and on R20a, the ECO of `bdec856` on a copy of that run, setup +0.076 ns and hold +0.049 ns (`runs/r20_port_clock.rst`), each corner on its own parasitics, read with the flow's libraries, the antenna diodes' pins kept in the RC networks and the partition port nets' coupling kept (clean `make signoff` of `4d69fb3`, R19; until R17a the check read the kit's later library revision and broken networks: R17a 2.089 ns, -0.339 and -0.056 ns) | R19, R20a, `scripts/flat_timing.sh` |
 | scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops (R12); top 21 chains shift and unload after reset on the routed netlist, the 10 flops of the specification's unscanned table outside them (R18b; first R13a) | R12, R18b, `scripts/dft/scan_shift.sh` |
 | bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20 (R12); top 99.895 % and 99.58 %, 28 of 30 and 16 of 20 (R13a); the 8 survivors change no top output in 15 runs each, one of them a partition port (`signoff/pending`) | R12, R13a |
 | gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R12, R13a |
@@ -125,7 +125,7 @@ R19 (`runs/r19_port_hold.rst`): a clean `make signoff` of `4d69fb3`
 and `SIGNOFF PASS fireworm_bpm: 31 passed` from one run, repeating R17a
 and R18b figure for figure; its project checks pass but for flat timing
 (skew across the hierarchy 2.117 ns, hold -0.013 ns) and the orbit-only
-power (85.8 %). The flow of the current commit builds the same design:
+power (85.8 %). The flow of `6d3c552` built the same design:
 the steps added since are off. The flat check had dropped the coupling
 capacitance of partition port nets; with that fixed its last hold misses
 are the ADC pin registers, whose input budgets count from a reference
@@ -137,6 +137,16 @@ about a millimetre from their pins; a flow option moves them to the pins
 and is off until a full rebuild has been run with it. A third orbit-only
 reduction (88.7 to 88.1 % on synthesized netlists) stays on the branch
 `orbit-mixer-integrator` for its timing.
+
+R20 (`runs/r20_port_clock.rst`): the one port register at sign-off's
+port skew limit in R19 is a scan chain's last flop, which drives
+`scan_out[19]`. The ECO now puts a delay cell ahead of the clock pin of
+each port register more than 0.40 ns ahead of its clock's mean, and
+keeps 0.25 ns of hold on paths from input ports. Run as the top's ECO
+stage on a copy of R19's routed top (R20a), it gave `SIGNOFF PASS
+fireworm_bpm: 31 passed` with port skew 0.359 ns and setup +0.076 ns,
+and flat hold +0.049 ns; the flat check then fails on the skew across
+the hierarchy alone. R20a is not a clean `make signoff`.
 
 **The design is not signed off as a whole.** The rows of
 `signoff/pending` hold back the design: hierarchy_skew, flat_timing,
