@@ -215,6 +215,11 @@ $(1)-eco: rtl-copy
 # The second round repairs what the routed wires of the first round's new
 # cells show: hold cells driving long nets, and hold lost once the new nets
 # are extracted. It inserts no buffers for setup.
+# A second round that stops on a tool error leaves the first round's
+# database as the result: on the partition with its port buffers at the
+# pins (R20b), repair_design of the second round stopped on RSZ-0074
+# (global route of u_mixer/_3269_ reached one of its two loads) after the
+# first round had read +0.177 / +0.047 ns.
 # The better of the two rounds, by their own extractions, is the result
 # (eco_pick.py): on R18a's top the first round read +0.069 ns and the
 # second -0.187 ns, once a buf_1 that its fanout repair put on the reset
@@ -226,7 +231,9 @@ $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb
 	$$(call eco_run,$(1),eco,eco,ECO_SOURCE=../base/6_final ECO_PARASITICS=eco_before ECO_REPORT=eco ECO_SETUP_BUFFERING=1)
 	$$(call eco_run,$(1),eco_extract,eco_round,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_round)
 	cp $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/eco_round.odb
-	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2 ECO_SETUP_BUFFERING=0)
+	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2 ECO_SETUP_BUFFERING=0) \
+	  || { echo "eco: the second round failed (log eco_2.log), the first round stands"; \
+	    cp $(call eco_results,$(1))/eco_round.odb $(call eco_results,$(1))/6_1_fill.odb; }
 	$$(call eco_run,$(1),eco_extract,eco_after,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_after)
 	cd $(call eco_results,$(1)) && better=$$$$(python3 $(SCRIPTS)/eco_pick.py eco_round eco_after) \
 	  && if [ "$$$$better" = eco_round ]; then \
