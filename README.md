@@ -59,94 +59,37 @@ figure (R19, `runs/r19_port_hold.rst`).
 
 ## State
 
-Release 1.0 is commit `d0db8fd`. One `make signoff` on a clean checkout
-of it, with an empty build folder, rebuilt both levels to GDS with their
-ECOs in 4 h 45 min and gave `SIGNOFF PASS bpm_channel: 28 passed` and
-`SIGNOFF OPEN fireworm_bpm: 28 passed; open: slack, clocks`, reproducing
-R12 and R13a figure for figure (`runs/rel_1_0.rst`).
+The latest clean `make signoff` is that of `4d69fb3` (R19,
+`runs/r19_port_hold.rst`): a fresh clone with an empty build folder,
+4 h 51 min on this machine, `SIGNOFF PASS bpm_channel: 29 passed` and
+`SIGNOFF PASS fireworm_bpm: 31 passed` from one run. Its project checks
+pass but for flat timing (skew across the hierarchy 2.117 ns, hold
+-0.013 ns at the ADC pin registers) and the orbit-only power (85.8 %).
 
-Since then (R14, `runs/r14_trials.rst`; R15, `runs/r15_eco_chains.rst`)
-the top's delay chains ahead of its root gates are built from delay
-cells, its strip is 7 rows lower with 25 % of Metal3 held back at
-global route, the ECO sizes up the driver of a clock pin over the slew
-limit, its second round inserts no setup buffers, and a round with
-setup buffers takes its own chains of new rebuffer cells out again.
-R14c's routed top through the ECO of `973a19e` (R15b), with R12's
-partition, gives `SIGNOFF OPEN fireworm_bpm (not signed off): 28
-passed; open: slack`: setup misses by 0.042 ns on 5 endpoints; the
-clock group passes. The partition's sign-off with the current bench
-gives `SIGNOFF PASS bpm_channel: 28 passed`, and the partition's ECO
-under the new `eco.tcl` is byte for byte R12's. On R15b the top's
-utilization (48.7 %) and idle power (14.3 %, an estimate) meet their
-targets, and scan, gating and the clock-gate checks pass; flat timing
-and the orbit-only power fail. These results are assembled from runs on
-copies.
+Since then the top's ECO puts a delay cell ahead of the clock pin of
+each port register more than 0.40 ns ahead of its clock's mean arrival
+and keeps 0.25 ns of hold on paths from input ports (R20,
+`runs/r20_port_clock.rst`). R19's port skew had passed by 0.2 ps at a
+scan chain's last flop, which drives `scan_out[19]`. The top's ECO stage
+of `bdec856`, run on a copy of R19's routed top (R20a), gives `SIGNOFF
+PASS fireworm_bpm: 31 passed` with port skew 0.359 ns and setup
++0.076 ns, and flat hold +0.049 ns; the flat check then fails on the
+skew across the hierarchy alone. R20a is not a clean `make signoff`;
+every stage ahead of the top's ECO is the same in both commits.
 
-R16 (`runs/r16_views.rst`) found that the partition's three timing views
-had all been written from its typical extraction: the fast view's
-clock-to-output was 27 to 133 ps too long and the slow view's 31 to 171
-ps too short, so the top's hold and setup checks on partition outputs
-were optimistic. Each view now reads its corner's parasitics, and flat
-timing does too. A clean `make signoff` of `92129d7` took 1 h 36 min on
-this machine and gave `SIGNOFF PASS bpm_channel: 29 passed`; with the
-ECO's path-sizing step then turned off (`f96e4d2`), `make signoff` in the
-same clone gives `SIGNOFF OPEN fireworm_bpm (not signed off): 30 passed;
-open: slack`, setup -0.136 ns, hold +0.024 ns. `runs/signoff.csv` still
-holds R15b's figures (the record check passes within its margin).
+The partition's port buffers stand up to 1.45 mm from their pins, and
+the strict antenna deck marks top gates on those nets. The flow option
+`PORT_BUFFERS_AT_PINS` moves them to the pins; it is off, since the one
+rebuild with it on (R20b, branch `release-r20`) has not reached the top.
 
-R17 (`runs/r17_gate_balance.rst`): a clean `make signoff` of `ef6b4e2`
-on a machine about four times slower (the partition's flow took 5,022 s,
-the top's 13,451 s) reproduced R16 figure for figure: `SIGNOFF PASS
-bpm_channel: 29 passed`, and at the top setup -0.136 ns on 5 endpoints
-with the same ECO figures. A new step of the clock tree, off by default
-(`CTS_GATE_BALANCE`), delays cascaded clock gates whose registers come
-early against their parent gate's registers; on the same top (R17b) it
-cleared every `u_magnitude` endpoint but ended at -0.151 ns on a bus
-read path with two new slew misses.
-
-R18 (`runs/r18_slow_stages.rst`): every last miss of R16 and R17 ended
-behind one slow driver on routed wire that no repair had reached (an
-`o21ai_1` or `nand4_1` with no larger size, `buf_1` cells on long wire,
-a partition output over its slew limit). The ECO now lists such drivers
-after each extraction and buffers or sizes them before its next round,
-and keeps the better of its two rounds by their own extractions. On
-R17b's routed top this gives `SIGNOFF PASS fireworm_bpm: 30 passed`
-(R18b: setup +0.036 ns, hold +0.033 ns), and the cascaded-gate balance
-is now on at the top (`CTS_GATE_BALANCE` 0.05). With `SIGNOFF PASS
-bpm_channel: 29 passed` from R17a, both levels pass sign-off, but from
-runs on copies (R19 then rebuilt both in one clean `make signoff`). The project's flat-timing check read the kit's later library
-revision instead of the flow's until R18, and its RC networks broke at
-the antenna diodes, which the flow's Verilog leaves out; with both
-fixed its setup equals sign-off's (+0.036 ns) and its hold reads
--0.013 ns on 4 endpoints.
-
-R19 (`runs/r19_port_hold.rst`): a clean `make signoff` of `4d69fb3`
-(4 h 51 min on this machine) gave `SIGNOFF PASS bpm_channel: 29 passed`
-and `SIGNOFF PASS fireworm_bpm: 31 passed` from one run, repeating R17a
-and R18b figure for figure; its project checks pass but for flat timing
-(skew across the hierarchy 2.117 ns, hold -0.013 ns) and the orbit-only
-power (85.8 %). The flow of `6d3c552` built the same design:
-the steps added since are off. The flat check had dropped the coupling
-capacitance of partition port nets; with that fixed its last hold misses
-are the ADC pin registers, whose input budgets count from a reference
-register 0.18 ns earlier when the partitions' registers are counted. An
-ECO step that keeps 0.25 ns of hold on input paths passed flat hold on
-a copy (R19) but broke sign-off's port skew by 9 ps, so it is off. The
-strict antenna marks come from the partition's port buffers, standing
-about a millimetre from their pins; a flow option moves them to the pins
-and is off until a full rebuild has been run with it. A third orbit-only
-reduction (88.7 to 88.1 % on synthesized netlists) stays on the branch
+Release 1.0 is commit `d0db8fd` (`runs/rel_1_0.rst`). The runs between
+it and R19, each with its record, are in `runs/runs.rst`: the delay
+chains ahead of the top's root gates built from delay cells (R14, R15),
+the partition views written from each corner's parasitics (R16), the
+cascaded-gate balance (R17), the slow-stage step of the ECO (R18), and
+the flat check's fixes (R18, R19). A third orbit-only reduction (88.7 to
+88.1 % on synthesized netlists) stays on the branch
 `orbit-mixer-integrator` for its timing.
-
-R20 (`runs/r20_port_clock.rst`): the one port register at sign-off's
-port skew limit in R19 is a scan chain's last flop, which drives
-`scan_out[19]`. The ECO now puts a delay cell ahead of the clock pin of
-each port register more than 0.40 ns ahead of its clock's mean, and
-keeps 0.25 ns of hold on paths from input ports. Run as the top's ECO
-stage on a copy of R19's routed top (R20a), it gave `SIGNOFF PASS
-fireworm_bpm: 31 passed` with port skew 0.359 ns and setup +0.076 ns,
-and flat hold +0.049 ns; the flat check then fails on the skew across
-the hierarchy alone. R20a is not a clean `make signoff`.
 
 **The design is not signed off as a whole.** The rows of
 `signoff/pending` hold back the design: hierarchy_skew, flat_timing,
