@@ -111,3 +111,44 @@ The worst setup path is ``u_gain_loop/g_mult[1].u_mult/low[0]`` to
 Flat hold passes; the flat check now fails on the skew across the
 hierarchy alone (pending row ``hierarchy_skew``). R20a was not a clean
 ``make signoff``.
+
+3. The top's register arrivals by clock gate (R20a)
+===================================================
+
+For the pending row ``hierarchy_skew``, the arrival of every ``adc_clk``
+register of R20a's top was read at slow (OpenROAD, the ECO's slow
+extraction, sign-off's SDC helper, no derate) together with the clock
+gate that its clock net comes through, found by walking the clock net
+drivers upward:
+
+.. table:: R20a top, ``adc_clk`` register arrivals at slow (ns)
+
+   ===========================================  ==========  ======  ======  ======
+   registers                                    count       min     mean    max
+   ===========================================  ==========  ======  ======  ======
+   all                                          6,077       3.446   4.116   4.756
+   behind none of the 127 gates                 284         4.052   4.316   4.458
+   behind a gate                                5,793       3.446   4.107   4.756
+   ``u_position/u_mul_gate``                    66          3.446   —       4.010
+   ``u_position/u_qx_gate``                     16          3.510   —       3.512
+   ``g_port[3].u_port_regs/u_cfg_gate``         123         3.585   —       3.856
+   ``u_position_gate``                          60          3.850   —       4.644
+   ``u_gain_loop/u_queue_gate``                 768         4.447   —       4.575
+   ``u_poshist_gate``                           42          4.028   —       4.756
+   ===========================================  ==========  ======  ======  ======
+
+The 1.31 ns spread inside the top has two parts of similar size: gates
+whose whole group arrives early or late against the others (``u_qx_gate``
+at 3.51 ns, ``u_queue_gate``'s 768 registers at 4.45 to 4.58 ns), and
+registers under one gate up to 0.8 ns apart (``u_position_gate``,
+``u_poshist_gate``), whose registers lie across the strip. The
+partitions' registers arrive at 3.15 to 3.89 ns (R18b). A skew of
+0.8 ns across the hierarchy needs both parts brought within about
+0.5 ns and the partitions' clock pins moved to the top's mean: the flat
+check's skew is that of the timed paths, with the 5 % early and late
+derates on the clock paths past their common point, which on R19's worst
+crossing (``g_port[1].u_port_regs/cap_mem`` to ``u_chan1/u_hist/memory_pin``)
+part 0.26 ns from the clock port, so some 0.37 ns of the figure
+comes from the derates alone. The ECO's port-register cell (one
+register) touches neither part.
+
