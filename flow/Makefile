@@ -227,19 +227,22 @@ $(1)-eco: rtl-copy
 # and extraction are kept as eco_round.*, and eco_after.* always belongs
 # to the result.
 $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb
+	rm -f $(call eco_results,$(1))/eco_2.failed
 	$$(call eco_run,$(1),eco_extract,eco_before,ECO_EXTRACT_DB=../base/6_final ECO_EXTRACT_NAME=eco_before)
 	$$(call eco_run,$(1),eco,eco,ECO_SOURCE=../base/6_final ECO_PARASITICS=eco_before ECO_REPORT=eco ECO_SETUP_BUFFERING=1)
 	$$(call eco_run,$(1),eco_extract,eco_round,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_round)
 	cp $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/eco_round.odb
 	$$(call eco_run,$(1),eco,eco_2,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_round ECO_REPORT=eco_2 ECO_SETUP_BUFFERING=0) \
 	  || { echo "eco: the second round failed (log eco_2.log), the first round stands"; \
-	    cp $(call eco_results,$(1))/eco_round.odb $(call eco_results,$(1))/6_1_fill.odb; }
+	    cp $(call eco_results,$(1))/eco_round.odb $(call eco_results,$(1))/6_1_fill.odb; \
+	    touch $(call eco_results,$(1))/eco_2.failed; }
 	$$(call eco_run,$(1),eco_extract,eco_after,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_after)
 	cd $(call eco_results,$(1)) && better=$$$$(python3 $(SCRIPTS)/eco_pick.py eco_round eco_after) \
 	  && if [ "$$$$better" = eco_round ]; then \
 	    echo "eco: the first round is the result"; \
 	    cp eco_round.odb 6_1_fill.odb; \
 	    for kind in slow.spef fast.spef slack limits stages; do cp eco_round.$$$$kind eco_after.$$$$kind; done; \
+	  elif [ -e eco_2.failed ]; then echo "eco: the first round is the result, since the second failed"; \
 	  else echo "eco: the second round is the result"; fi
 
 # The variant's constraints are the base's, under the final name that the
