@@ -152,3 +152,70 @@ part 0.26 ns from the clock port, so some 0.37 ns of the figure
 comes from the derates alone. The ECO's port-register cell (one
 register) touches neither part.
 
+4. R20b: the partition with its port buffers at the pins
+========================================================
+
+R20b is a rebuild of both levels on the branch ``release-r20``: the
+partition with ``PORT_BUFFERS_AT_PINS`` on (``88d1132``) and the ECO of
+this record, in a fresh clone with an empty build folder (7 threads a
+level). The partition's stages were made by ``make -C flow
+bpm_channel-place``, ``-gds``, ``-eco`` and ``-abstract``, and then
+``make signoff`` went on from them at ``aab482c``. The partition's first
+ECO pass stopped in its second round (below), so the ECO stage was run
+again with the fallback of ``6b90608``.
+
+After global placement ``port_buffers.tcl`` moved 528 port buffers to
+their pins, and detailed placement legalized them along the south edge
+(``runs/img/bpm_channel_r20b_resizer.png``: the buffers are the row of
+cells at the bottom edge).
+
+.. table:: Partition, clean run of ``4d69fb3`` (R19) against R20b
+
+   =======================================  ===================  ===================
+   figure                                   R19                  R20b
+   =======================================  ===================  ===================
+   buffers on port nets, over 100 um        252 of 343           3 of 342
+   from their pin (routed)
+   median distance to the pin               580.8 um             16.7 um
+   farthest                                 1,450.5 um           880.0 um
+                                            (``cap_addr[0]``)    (``test_mode``'s
+                                                                 fanout buffer)
+   detailed route, iterations / time        12 / 45 min          54 / 98 min
+   routing violations at the end            0                    0
+   ECO first round (slow setup / fast hold) —                    +0.177 / +0.047 ns
+   ECO second round                         +0.138 / +0.050 ns   stopped, RSZ-0074
+   view output pins, mean capacitance       0.097 pF             0.003 pF
+   view output pins, largest                0.294 pF             0.014 pF
+                                            (``cap_data[18]``)   (``res_q[2]``)
+   view input pins, mean capacitance        0.025 pF             0.008 pF
+   sign-off                                 PASS, 29 passed      PASS, 29 passed
+   sign-off setup, slow                     +0.138 ns            +0.177 ns
+   sign-off hold, fast                      +0.049 ns            +0.046 ns
+   sign-off port skew                       0.460 ns             0.436 ns
+   cell area                                441,449 um2          442,296 um2
+   IR drop                                  0.067 %              0.069 %
+   sign-off power                           10.26 mW             10.17 mW
+   =======================================  ===================  ===================
+
+With the buffers at the pins, the wire behind each pin is a stub, and
+the partition's timing views no longer carry the long runs as pin
+capacitance. Detailed routing took twice as long, most of it in the
+passes after the first antenna repair, on the crowded south edge. The
+partition's scan shift, gate and floorplan checks pass.
+
+The ECO's second round stopped in ``repair_design``::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_mixer/_7750_/Y' and net 'u_mixer/_3269_' at grid (694800, 500400):
+   found route to 1 pins, expected 2
+
+The net has one driver and two loads within two global-route cells, and
+its guides cover them; the cause inside the incremental global route was
+not found. The flow now keeps the first round when the second stops on
+a tool error (``6b90608``), and so R20b's partition is its first round.
+
+At this record's commit the top of R20b is still in its flow (detailed
+routing had begun at 17:10 UTC), so its sign-off, flat timing and the
+strict antenna deck have not been run on it. ``PORT_BUFFERS_AT_PINS``
+stays off on the main line until they have.
+

@@ -68,6 +68,7 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R19  bpm_channel     make signoff   +0.138      0.000       +0.049      0         0      441,449       4d69fb3
    R19  fireworm_bpm    make signoff   +0.036      0.000       +0.033      0         0      741,950       4d69fb3
    R20  fireworm_bpm    ECO, R20a      +0.076      0.000       +0.032      0         0      743,946       bdec856
+   R20  bpm_channel     R20b           +0.177      0.000       +0.046      0         0      442,296       aab482c
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -154,3 +155,7 @@ The R20 row (``runs/r20_port_clock.rst``) is the top's ECO stage of
 more than 0.40 ns ahead of the mean, and 0.25 ns of hold on paths from
 input ports) on a copy of the clean run of ``4d69fb3``, with sign-off's
 figures: ``SIGNOFF PASS fireworm_bpm: 31 passed``, port skew 0.359 ns.
+The R20b row is the partition rebuilt with its port buffers at the pins
+(branch ``release-r20``), with sign-off's figures: ``SIGNOFF PASS
+bpm_channel: 29 passed``; its top had not finished at the record's
+commit.

@@ -38,7 +38,7 @@ figure (R19, `runs/r19_port_hold.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a and R19; R20b, port buffers at the pins: +0.177 ns, +0.046 ns); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a |
 | DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (sign-off, R18b); the strict antenna deck of `signoff/pending` marks 11 gates over 220, worst 2,008.4, the same before R18b's ECO (R18b; R16a and R17a 4 gates, worst 552.7), **open** | R12, R16, R18b |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 0.978 % at the workload (sign-off, R18b; R15b 1.033 % VDD and 0.967 % VSS); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
@@ -79,8 +79,14 @@ every stage ahead of the top's ECO is the same in both commits.
 
 The partition's port buffers stand up to 1.45 mm from their pins, and
 the strict antenna deck marks top gates on those nets. The flow option
-`PORT_BUFFERS_AT_PINS` moves them to the pins; it is off, since the one
-rebuild with it on (R20b, branch `release-r20`) has not reached the top.
+`PORT_BUFFERS_AT_PINS` moves them to the pins. Rebuilt with it on
+(R20b, branch `release-r20`), the partition gives `SIGNOFF PASS
+bpm_channel: 29 passed` with setup +0.177 ns and hold +0.046 ns, 3 of
+342 port buffers more than 100 um from their pins, and timing views
+whose output pins carry 0.003 pF on average instead of 0.097 pF; its
+detailed routing took twice as long. The option stays off on the main
+line until R20b's top, still in its flow at this commit, has been signed
+off and read with the strict antenna deck.
 
 Release 1.0 is commit `d0db8fd` (`runs/rel_1_0.rst`). The runs between
 it and R19, each with its record, are in `runs/runs.rst`: the delay
