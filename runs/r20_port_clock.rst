@@ -216,6 +216,10 @@ a tool error (``6b90608``), and so R20b's partition is its first round.
 
 At this record's commit the top of R20b is still in its flow (detailed
 routing had begun at 17:10 UTC), so its sign-off, flat timing and the
-strict antenna deck have not been run on it. ``PORT_BUFFERS_AT_PINS``
+strict antenna deck have not been run on it. At global route, by the
+flow's own report, it read setup -0.703 ns (TNS -36.0 ns) and hold
+-0.051 ns, against R19's -0.657 ns (-26.8 ns) and +0.003 ns, so the
+lighter views did not show as a gain there; the ECO decides the top's
+last figures. ``PORT_BUFFERS_AT_PINS``
 stays off on the main line until they have.
 
