@@ -115,7 +115,9 @@ value. The ``fa_*`` port behaves the same, once per block of
 For the ``fa_*`` port the words are the averages of section 2.11 of the
 specification, and the status word gives the turn number and position of
 the block's last turn, with bit 18 set when any turn of the block was
-blanked and bit 19 when any sum was zero.
+blanked and bit 19 when any sum was zero, and bit 20 is the live
+marker-lost flag at some cycle between the block's last sample and the
+word.
 
 2.5 APB
 -------
@@ -400,7 +402,8 @@ resets are released at different times, the outcome is as follows.
                                                      SRAM contents are kept, and a later read returns
                                                      them unchanged, but no capture state points to them
                                                      and the history never subtracts them from the
-                                                     window sums.
+                                                     window sums. A word that the reset meets while it
+                                                     is being written may hold any value afterwards.
    ``apb_presetn`` pulses during a transfer (for     The master sees the reset, with ``apb_pready`` and
    example a capture read)                           ``apb_pslverr`` low. If the request had reached the
                                                      ``adc_clk`` side, the operation completes there and
@@ -452,8 +455,9 @@ placed next to the port. Names are those of the RTL.
    ``ctl_first``          in     1      with ``ctl_turn``: the turn starts a dwell
    ``ctl_pos``            in     2      with ``ctl_turn``: switch position of the turn
    ``ctl_blank``          in     1      this sample is blanked (forced to zero)
-   ``ctl_cap_arm``        in     1      capture arm pulse
-   ``ctl_cap_trig``       in     1      capture trigger pulse
+   ``ctl_cap_arm``        in     1      capture arm pulse, acts one cycle after the pulse
+   ``ctl_cap_trig``       in     1      capture trigger pulse, acts two cycles after the
+                                        pulse
    ``cfg_nco_ftw``        in     32     NCO tuning word
    ``cfg_nco_phase``      in     32     NCO phase offset
    ``cfg_blank_gain``     in     18     gain of a blanked turn, unsigned Q2.16
@@ -472,10 +476,12 @@ placed next to the port. Names are those of the RTL.
    ``word_q``             out    24     corrected Q, signed
    ``word_pos``           out    2      switch position of the word's turn
    ``word_blank``         out    1      the word's turn was blanked
-   ``elec_valid``         in     1      deswitched electrode word valid
+   ``elec_valid``         in     1      deswitched electrode word valid, one pulse per
+                                        ``word_valid``, within 60 cycles after it
    ``elec_i``             in     24     electrode I, signed
    ``elec_q``             in     24     electrode Q, signed
-   ``res_valid``          out    1      filtered electrode word valid
+   ``res_valid``          out    1      filtered electrode word valid; a filtered word
+                                        is written into the capture in this cycle
    ``res_i``              out    24     filtered I, signed
    ``res_q``              out    24     filtered Q, signed
    ``acc_sel``            in     2      position whose sums are shown
@@ -485,8 +491,9 @@ placed next to the port. Names are those of the RTL.
    ``acc_full``           out    1      every position's fill count is 128
    ``acc_low``            out    1      the last dwell was below the beam threshold
    ``cap_rd``             in     1      read one SRAM word (one-cycle pulse)
-   ``cap_mem``            in     1      0 capture SRAM, 1 history SRAM
-   ``cap_addr``           in     9      word address
+   ``cap_mem``            in     1      0 capture SRAM, 1 history SRAM, taken with the
+                                        ``cap_rd`` pulse
+   ``cap_addr``           in     9      word address, taken with the ``cap_rd`` pulse
    ``cap_ack``            out    1      read data valid (one-cycle pulse)
    ``cap_data``           out    64     read data, held until the next read
    ``cap_state``          out    2      capture state: 0 idle, 1 running, 2 post, 3 done

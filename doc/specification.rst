@@ -82,7 +82,11 @@ clears it.
 
 A *sample turn* is the 98 samples of phases ``TURN_OFFSET`` to
 ``TURN_OFFSET`` + 97 after a turn start (the phase of a sample is defined
-in *fireworm-bpm interface*, section 2.3). A sample turn ends early when
+in *fireworm-bpm interface*, section 2.3). Counted at the pins, a turn
+start falls in the cycle of its marker, and a sample turn begins in the
+cycle of its first sample. A marker ``TURN_OFFSET`` after another
+therefore finds that one's sample turn still waiting, and a marker
+``TURN_OFFSET`` + 1 after finds it begun. A sample turn ends early when
 the next turn start comes early. A sample turn is *good* when it is
 exactly 98 samples long, the turn starts at both of its ends are on time,
 the offset did not change at its end, and no restart was requested for
@@ -186,10 +190,10 @@ One multiplier is shared over the six products. The corrected word
 The coefficients are held in two banks. A write through the ``corr_*``
 port goes to the pending bank. At the first sample of the first turn of
 each dwell the pending bank is copied to the active bank, and each turn
-is corrected with the active bank's coefficient for its position. A
-coefficient therefore acts from the first turn of the dwell after the
-one in which it was written. After reset both banks hold 1.0 (``c_re`` =
-65536, ``c_im`` = 0).
+is corrected with the coefficient that the active bank held at the
+turn's first sample. A coefficient therefore acts from the first turn of
+the dwell after the one in which it was written. After reset both banks
+hold 1.0 (``c_re`` = 65536, ``c_im`` = 0).
 
 2.7 Deswitch
 ------------
@@ -398,11 +402,12 @@ The computation ends within 2,048 cycles. The 16 coefficients are then
 written, in the cycles after the first sample of the first turn of the
 first dwell that starts at least 2,048 cycles after the snapshot, into
 the ``CORR`` registers and the partitions' pending banks. They act from
-the first turn of the dwell after that one, and the loop is idle again
-for the next snapshot point. A beam loss clears the windows
-(section 2.14), so the loop holds the last good coefficients until every
-window is full again with beam. A mode change away from full load or a
-``GAIN_EN`` of 0 abandons a computation in progress.
+the first turn of the dwell after that one. The 16 writes take the 16
+cycles after that first sample, so the loop is idle at the snapshot
+point of the same dwell. A beam loss clears the windows (section 2.14),
+so the loop holds the last good coefficients until every window is full
+again with beam. A mode change away from full load or a ``GAIN_EN`` of 0
+abandons a computation in progress.
 
 The window sums are read, like the filtered words of the magnitude
 (section 2.9), through one local register that is loaded eight times per
@@ -483,9 +488,11 @@ synchronizer. A reset of one domain alone does the following.
                       and position, histories (fill counts 0), captures
                       (idle), streams (valid low), ``sw_ctrl`` = 0001.
                       SRAM contents are kept but never read as valid
-                      data. The APB side answers every access with
-                      PSLVERR while the reset lasts and for any transfer
-                      it overlapped. The first turn start after release
+                      data, and a word being written when the reset
+                      meets it is left as *fireworm-bpm interface*,
+                      section 2.9, gives. The APB side answers every
+                      access with PSLVERR while the reset lasts and for
+                      any transfer it overlapped. The first turn start after release
                       is a dwell boundary and its sample turn a restart.
    ``apb_presetn``    Only the APB side of the bridge is reset. Beam
                       processing, registers and streams go on unchanged.
