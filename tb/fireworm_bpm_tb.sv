@@ -1143,9 +1143,48 @@ module fireworm_bpm_tb;
         require(position_words > 80, "position words after the resets");
     endtask
 
+    // Reads without the model, for registers whose value is judged here
+    task automatic plain_read(input logic [15:0] address, output logic [31:0] data);
+        bit      error_response;
+        bit      lost;
+        longint  start_cycle;
+        realtime start_time;
+        @(negedge apb_pclk);
+        apb_access(1'b0, address, 32'd0, data, error_response, lost, start_cycle, start_time);
+        require(!error_response && !lost, $sformatf("read of %04h after apb_presetn completes", address));
+    endtask
+
+    // A SCALE write whose first wait state ends in apb_presetn. The reset
+    // falls lead_ns before the edge that ends the wait state, and the pins
+    // already carry another write, as a master in reset may drive them.
+    task automatic reset_in_wait_state(real lead_ns, int low_cycles);
+        @(negedge apb_pclk);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_paddr   = ADDR_SCALE;
+        apb_pwrite  = 1'b1;
+        apb_pwdata  = 32'h0001_0005;
+        @(negedge apb_pclk);
+        apb_penable = 1'b1;
+        @(negedge apb_pclk);
+        #(APB_HALF_NS - lead_ns);
+        apb_presetn = 1'b0;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_paddr   = ADDR_FA_SHIFT;
+        apb_pwdata  = 32'd5;
+        repeat (low_cycles)
+            @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+        apb_pwrite  = 1'b0;
+    endtask
+
     task automatic test_apb_reset();
         logic [31:0] data;
-        watchdog_cycles = 12000;
+        logic [31:0] scale;
+        int          scale_written;
+        int          shift_changed;
+        watchdog_cycles = 20000;
         configure(8, 4, 8, 2);
         apb_write(ADDR_CONTROL, 32'h2);
         apb_write(ADDR_MODE, 32'd2);
@@ -1192,6 +1231,38 @@ module fireworm_bpm_tb;
         read_check(ADDR_STATUS);
         read_memory(1, 0, 4);
         require(position_words > 20, "position words during the APB resets");
+
+        // apb_presetn in the wait state of a write, idle so that SCALE may land
+        apb_write(ADDR_MODE, 32'd0);
+        while (model.mode_active != MODE_IDLE)
+            @(negedge adc_clk);
+        apb_write(ADDR_FA_SHIFT, 32'd1);
+        scale_written = 0;
+        shift_changed = 0;
+        for (int round = 0; round < 24; round++) begin
+            wait_apb_cycles(round % 5);
+            reset_in_wait_state(0.4 + 0.7 * real'(round % 4), 1 + round % 3);
+            plain_read(ADDR_FA_SHIFT, data);
+            plain_read(ADDR_SCALE, scale);
+            if (verbose)
+                $display("wait-state reset round %0d: FA_SHIFT %0d, SCALE %08h", round, data, scale);
+            if (data != 32'd1) begin
+                shift_changed++;
+                apb_write(ADDR_FA_SHIFT, 32'd1);
+            end
+            if (scale == 32'h0001_0005) begin
+                scale_written++;
+                model.apply_write(ADDR_SCALE, scale);
+                apb_write(ADDR_SCALE, scale_word);
+            end else begin
+                require(scale == scale_word, $sformatf("SCALE %08h after apb_presetn, written or kept", scale));
+            end
+        end
+        $display("FIGURE wait_state_reset_scale_written %0d", scale_written);
+        $display("FIGURE wait_state_reset_fa_shift_changed %0d", shift_changed);
+        require(shift_changed == 0, $sformatf("FA_SHIFT kept through apb_presetn in a write's wait state (changed in %0d of 24 rounds)",
+                                              shift_changed));
+        read_registers();
     endtask
 
     task automatic test_modes();
