@@ -1418,6 +1418,67 @@ module fireworm_bpm_tb;
         close_markers(0, 2, 4);
     endtask
 
+    // The first dwell of full load has a snapshot point like any other, so
+    // STATUS[4] is set from 49 cycles after its first sample and the update
+    // lands one computation time later.
+    task automatic gain_after_mode_return(int from_mode);
+        longint first_sample;
+        longint issued;
+        longint seen_after;
+        longint updates;
+        longint before_re[4][4];
+        longint before_im[4][4];
+        int     changed;
+
+        // loop off, and coefficients that its next update must move
+        apb_write(ADDR_CONTROL, 32'h0);
+        for (int k = 0; k < 4; k++)
+            apb_write(16'(ADDR_CORR + 32 * k + 8 * k), 32'h1_0000);
+
+        // The wait after the new mode is applied covers the 294-cycle tail
+        // of the gain gate, so that the gate is shut at the return.
+        apb_write(ADDR_MODE, 32'(from_mode));
+        while (model.mode_active != from_mode)
+            @(negedge adc_clk);
+        wait_cycles(320);
+        apb_write(ADDR_CONTROL, 32'h1);
+        read_check(ADDR_STATUS);
+        require(last_read[5] && model.all_full(), "windows full before the return to full load");
+
+        // return to full load
+        apb_write(ADDR_MODE, 32'd2);
+        while (model.mode_active != MODE_FULL)
+            @(negedge adc_clk);
+        first_sample = model.last_dwell_start;
+        updates      = model.gain_updates;
+        before_re    = model.corr_re;
+        before_im    = model.corr_im;
+
+        // STATUS polled until a read issued past the snapshot point
+        seen_after = -1;
+        do begin
+            issued = cycle;
+            read_check(ADDR_STATUS);
+            if (last_read[4])
+                seen_after = issued - first_sample;
+        end while (seen_after < 0 && issued < first_sample + SNAPSHOT_LAG + 10);
+        $display("FIGURE gain_busy_read_after_mode_%0d_cycles %0d", from_mode, seen_after);
+        require(seen_after >= 0, $sformatf("STATUS[4] set by the snapshot point of the first dwell after mode %0d",
+                                           from_mode));
+
+        // coefficients just after the update
+        while (model.gain_updates == updates)
+            @(negedge adc_clk);
+        changed = 0;
+        for (int k = 0; k < 4; k++)
+            for (int p = 0; p < 4; p++)
+                if (model.corr_re[k][p] != before_re[k][p] || model.corr_im[k][p] != before_im[k][p])
+                    changed++;
+        require(changed > 0, "first update after the return moves a coefficient");
+        wait_cycles(30);
+        read_corr();
+    endtask
+
     task automatic test_gain();
         real y_before[4];
         real y_after[4];
@@ -1524,6 +1585,14 @@ module fireworm_bpm_tb;
         require(model.gain_clamp_high > 0 && model.gain_clamp_low > 0, "coefficients clamped at both ends");
         read_corr();
         read_all_acc();
+
+        // all electrodes back, first snapshot after a return to full load
+        restore_paths();
+        apb_write(ADDR_BEAM_THRESH, 32'd100);
+        apb_write(ADDR_TURN_OFFSET, 32'd3);
+        gain_after_mode_return(MODE_ORBIT);
+        gain_after_mode_return(MODE_IDLE);
+        apb_write(ADDR_TURN_OFFSET, 32'd4);
 
         // electrodes restored, beam threshold back and one channel gain
         // moved, so that the next snapshot differs from the last update
