@@ -1418,6 +1418,27 @@ module fireworm_bpm_tb;
         close_markers(0, 2, 4);
     endtask
 
+    function automatic void gain_beam();
+        channel_gain    = '{1.0, 0.85, 1.12, 0.95};
+        channel_phase   = '{0.0, 0.4, -0.3, 0.2};
+        beam_x          = 0.06;
+        beam_y          = 0.02;
+        noise_amplitude = 3;
+        scale_word      = {16'd20000, 16'd20000};
+        set_carrier();
+    endfunction
+
+    // Next snapshot point, with on-time markers and a fixed dwell length
+    function automatic longint next_snapshot_point();
+        longint start;
+        longint earliest;
+        start    = model.last_dwell_start;
+        earliest = model.gain_busy ? model.snapshot_cycle + COMPUTE_TIME : cycle - SNAPSHOT_LAG + 1;
+        while (start < earliest)
+            start += longint'(model.dwell_length) * TURN_SAMPLES;
+        return start + SNAPSHOT_LAG;
+    endfunction
+
     // The first dwell of full load has a snapshot point like any other, so
     // STATUS[4] is set from 49 cycles after its first sample and the update
     // lands one computation time later.
@@ -1479,6 +1500,46 @@ module fireworm_bpm_tb;
         read_corr();
     endtask
 
+    // One ACC_I_LO read per snapshot, issued from 80 cycles before to 40
+    // cycles after the snapshot point in steps of 4. The model is not told
+    // of the reads, so the coefficients read back and the positions of the
+    // dwells in which they act must be those of a run without them.
+    task automatic acc_reads_against_loop();
+        longint point;
+        int     offset;
+        for (int round = 0; round < 31; round++) begin
+            offset = 4 * round - 80;
+            point  = next_snapshot_point();
+            while (cycle < point + offset)
+                @(negedge adc_clk);
+            read_check(16'(ADDR_ACC + 64 * (round % 4) + 16 * ((round / 4) % 4)));
+            while (cycle <= point)
+                @(negedge adc_clk);
+            require(model.gain_busy && model.snapshot_cycle == point, "snapshot at the expected point");
+
+            // coefficients of the update before this snapshot
+            read_corr();
+        end
+        while (model.gain_busy)
+            @(negedge adc_clk);
+        wait_cycles(30);
+        read_corr();
+        wait_dwells(2);
+    endtask
+
+    // The ACC read case of the gain run alone, after the windows fill
+    task automatic test_gain_acc();
+        watchdog_cycles = 300000;
+        gain_beam();
+        configure(4, 4, 8, 2);
+        apb_write(ADDR_BEAM_THRESH, 32'd100);
+        apb_write(ADDR_CONTROL, 32'h1);
+        apb_write(ADDR_MODE, 32'd2);
+        while (model.gain_updates < 1)
+            wait_dwells(1);
+        acc_reads_against_loop();
+    endtask
+
     task automatic test_gain();
         real y_before[4];
         real y_after[4];
@@ -1491,15 +1552,10 @@ module fireworm_bpm_tb;
         longint snapshot_at;
         int     changed;
         int     dwell_cycles;
-        watchdog_cycles = 262000;
+        watchdog_cycles = 360000;
         abandon_after   = '{150, 500, 1000};
         early_phase     = '{11, 68, 68, 68, 69, 69, 69};
-        channel_gain    = '{1.0, 0.85, 1.12, 0.95};
-        channel_phase   = '{0.0, 0.4, -0.3, 0.2};
-        beam_x          = 0.06;
-        beam_y          = 0.02;
-        noise_amplitude = 3;
-        set_carrier();
+        gain_beam();
 
         // Offset 4 ends every sample turn before the switch edge reaches the
         // samples, so a dead electrode gives words of exactly zero.
@@ -1592,6 +1648,7 @@ module fireworm_bpm_tb;
         apb_write(ADDR_TURN_OFFSET, 32'd3);
         gain_after_mode_return(MODE_ORBIT);
         gain_after_mode_return(MODE_IDLE);
+        acc_reads_against_loop();
         apb_write(ADDR_TURN_OFFSET, 32'd4);
 
         // electrodes restored, beam threshold back and one channel gain
@@ -1940,6 +1997,7 @@ module fireworm_bpm_tb;
             "marker":      test_marker();
             "marker_close": test_marker_close();
             "gain":        test_gain();
+            "gain_acc":    test_gain_acc();
             "blank_dwell": test_blank_dwell();
             "readout":     test_readout();
             "random":      test_random();

@@ -5,8 +5,10 @@
 #
 # Usage: tb/run.sh [test plusargs ...]
 # With no arguments every run of the bench is made. +test=marker_close runs
-# the first close-marker case of the marker run alone. DUT_FILES replaces
-# the RTL file list, for a build against another netlist or a port stub.
+# the first close-marker case of the marker run alone, and +test=gain_acc
+# the ACC read case of the gain run once the windows are full. DUT_FILES
+# replaces the RTL file list, for a build against another netlist or a port
+# stub.
 
 set -euo pipefail
 
