@@ -1143,9 +1143,48 @@ module fireworm_bpm_tb;
         require(position_words > 80, "position words after the resets");
     endtask
 
+    // Reads without the model, for registers whose value is judged here
+    task automatic plain_read(input logic [15:0] address, output logic [31:0] data);
+        bit      error_response;
+        bit      lost;
+        longint  start_cycle;
+        realtime start_time;
+        @(negedge apb_pclk);
+        apb_access(1'b0, address, 32'd0, data, error_response, lost, start_cycle, start_time);
+        require(!error_response && !lost, $sformatf("read of %04h after apb_presetn completes", address));
+    endtask
+
+    // A SCALE write whose first wait state ends in apb_presetn. The reset
+    // falls lead_ns before the edge that ends the wait state, and the pins
+    // already carry another write, as a master in reset may drive them.
+    task automatic reset_in_wait_state(real lead_ns, int low_cycles);
+        @(negedge apb_pclk);
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_paddr   = ADDR_SCALE;
+        apb_pwrite  = 1'b1;
+        apb_pwdata  = 32'h0001_0005;
+        @(negedge apb_pclk);
+        apb_penable = 1'b1;
+        @(negedge apb_pclk);
+        #(APB_HALF_NS - lead_ns);
+        apb_presetn = 1'b0;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_paddr   = ADDR_FA_SHIFT;
+        apb_pwdata  = 32'd5;
+        repeat (low_cycles)
+            @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+        apb_pwrite  = 1'b0;
+    endtask
+
     task automatic test_apb_reset();
         logic [31:0] data;
-        watchdog_cycles = 12000;
+        logic [31:0] scale;
+        int          scale_written;
+        int          shift_changed;
+        watchdog_cycles = 20000;
         configure(8, 4, 8, 2);
         apb_write(ADDR_CONTROL, 32'h2);
         apb_write(ADDR_MODE, 32'd2);
@@ -1192,6 +1231,38 @@ module fireworm_bpm_tb;
         read_check(ADDR_STATUS);
         read_memory(1, 0, 4);
         require(position_words > 20, "position words during the APB resets");
+
+        // apb_presetn in the wait state of a write, idle so that SCALE may land
+        apb_write(ADDR_MODE, 32'd0);
+        while (model.mode_active != MODE_IDLE)
+            @(negedge adc_clk);
+        apb_write(ADDR_FA_SHIFT, 32'd1);
+        scale_written = 0;
+        shift_changed = 0;
+        for (int round = 0; round < 24; round++) begin
+            wait_apb_cycles(round % 5);
+            reset_in_wait_state(0.4 + 0.7 * real'(round % 4), 1 + round % 3);
+            plain_read(ADDR_FA_SHIFT, data);
+            plain_read(ADDR_SCALE, scale);
+            if (verbose)
+                $display("wait-state reset round %0d: FA_SHIFT %0d, SCALE %08h", round, data, scale);
+            if (data != 32'd1) begin
+                shift_changed++;
+                apb_write(ADDR_FA_SHIFT, 32'd1);
+            end
+            if (scale == 32'h0001_0005) begin
+                scale_written++;
+                model.apply_write(ADDR_SCALE, scale);
+                apb_write(ADDR_SCALE, scale_word);
+            end else begin
+                require(scale == scale_word, $sformatf("SCALE %08h after apb_presetn, written or kept", scale));
+            end
+        end
+        $display("FIGURE wait_state_reset_scale_written %0d", scale_written);
+        $display("FIGURE wait_state_reset_fa_shift_changed %0d", shift_changed);
+        require(shift_changed == 0, $sformatf("FA_SHIFT kept through apb_presetn in a write's wait state (changed in %0d of 24 rounds)",
+                                              shift_changed));
+        read_registers();
     endtask
 
     task automatic test_modes();
@@ -1347,6 +1418,128 @@ module fireworm_bpm_tb;
         close_markers(0, 2, 4);
     endtask
 
+    function automatic void gain_beam();
+        channel_gain    = '{1.0, 0.85, 1.12, 0.95};
+        channel_phase   = '{0.0, 0.4, -0.3, 0.2};
+        beam_x          = 0.06;
+        beam_y          = 0.02;
+        noise_amplitude = 3;
+        scale_word      = {16'd20000, 16'd20000};
+        set_carrier();
+    endfunction
+
+    // Next snapshot point, with on-time markers and a fixed dwell length
+    function automatic longint next_snapshot_point();
+        longint start;
+        longint earliest;
+        start    = model.last_dwell_start;
+        earliest = model.gain_busy ? model.snapshot_cycle + COMPUTE_TIME : cycle - SNAPSHOT_LAG + 1;
+        while (start < earliest)
+            start += longint'(model.dwell_length) * TURN_SAMPLES;
+        return start + SNAPSHOT_LAG;
+    endfunction
+
+    // The first dwell of full load has a snapshot point like any other, so
+    // STATUS[4] is set from 49 cycles after its first sample and the update
+    // lands one computation time later.
+    task automatic gain_after_mode_return(int from_mode);
+        longint first_sample;
+        longint issued;
+        longint seen_after;
+        longint updates;
+        longint before_re[4][4];
+        longint before_im[4][4];
+        int     changed;
+
+        // loop off, and coefficients that its next update must move
+        apb_write(ADDR_CONTROL, 32'h0);
+        for (int k = 0; k < 4; k++)
+            apb_write(16'(ADDR_CORR + 32 * k + 8 * k), 32'h1_0000);
+
+        // The wait after the new mode is applied covers the 294-cycle tail
+        // of the gain gate, so that the gate is shut at the return.
+        apb_write(ADDR_MODE, 32'(from_mode));
+        while (model.mode_active != from_mode)
+            @(negedge adc_clk);
+        wait_cycles(320);
+        apb_write(ADDR_CONTROL, 32'h1);
+        read_check(ADDR_STATUS);
+        require(last_read[5] && model.all_full(), "windows full before the return to full load");
+
+        // return to full load
+        apb_write(ADDR_MODE, 32'd2);
+        while (model.mode_active != MODE_FULL)
+            @(negedge adc_clk);
+        first_sample = model.last_dwell_start;
+        updates      = model.gain_updates;
+        before_re    = model.corr_re;
+        before_im    = model.corr_im;
+
+        // STATUS polled until a read issued past the snapshot point
+        seen_after = -1;
+        do begin
+            issued = cycle;
+            read_check(ADDR_STATUS);
+            if (last_read[4])
+                seen_after = issued - first_sample;
+        end while (seen_after < 0 && issued < first_sample + SNAPSHOT_LAG + 10);
+        $display("FIGURE gain_busy_read_after_mode_%0d_cycles %0d", from_mode, seen_after);
+        require(seen_after >= 0, $sformatf("STATUS[4] set by the snapshot point of the first dwell after mode %0d",
+                                           from_mode));
+
+        // coefficients just after the update
+        while (model.gain_updates == updates)
+            @(negedge adc_clk);
+        changed = 0;
+        for (int k = 0; k < 4; k++)
+            for (int p = 0; p < 4; p++)
+                if (model.corr_re[k][p] != before_re[k][p] || model.corr_im[k][p] != before_im[k][p])
+                    changed++;
+        require(changed > 0, "first update after the return moves a coefficient");
+        wait_cycles(30);
+        read_corr();
+    endtask
+
+    // One ACC_I_LO read per snapshot, issued from 80 cycles before to 40
+    // cycles after the snapshot point in steps of 4. The model is not told
+    // of the reads, so the coefficients read back and the positions of the
+    // dwells in which they act must be those of a run without them.
+    task automatic acc_reads_against_loop();
+        longint point;
+        int     offset;
+        for (int round = 0; round < 31; round++) begin
+            offset = 4 * round - 80;
+            point  = next_snapshot_point();
+            while (cycle < point + offset)
+                @(negedge adc_clk);
+            read_check(16'(ADDR_ACC + 64 * (round % 4) + 16 * ((round / 4) % 4)));
+            while (cycle <= point)
+                @(negedge adc_clk);
+            require(model.gain_busy && model.snapshot_cycle == point, "snapshot at the expected point");
+
+            // coefficients of the update before this snapshot
+            read_corr();
+        end
+        while (model.gain_busy)
+            @(negedge adc_clk);
+        wait_cycles(30);
+        read_corr();
+        wait_dwells(2);
+    endtask
+
+    // The ACC read case of the gain run alone, after the windows fill
+    task automatic test_gain_acc();
+        watchdog_cycles = 300000;
+        gain_beam();
+        configure(4, 4, 8, 2);
+        apb_write(ADDR_BEAM_THRESH, 32'd100);
+        apb_write(ADDR_CONTROL, 32'h1);
+        apb_write(ADDR_MODE, 32'd2);
+        while (model.gain_updates < 1)
+            wait_dwells(1);
+        acc_reads_against_loop();
+    endtask
+
     task automatic test_gain();
         real y_before[4];
         real y_after[4];
@@ -1359,15 +1552,10 @@ module fireworm_bpm_tb;
         longint snapshot_at;
         int     changed;
         int     dwell_cycles;
-        watchdog_cycles = 262000;
+        watchdog_cycles = 360000;
         abandon_after   = '{150, 500, 1000};
         early_phase     = '{11, 68, 68, 68, 69, 69, 69};
-        channel_gain    = '{1.0, 0.85, 1.12, 0.95};
-        channel_phase   = '{0.0, 0.4, -0.3, 0.2};
-        beam_x          = 0.06;
-        beam_y          = 0.02;
-        noise_amplitude = 3;
-        set_carrier();
+        gain_beam();
 
         // Offset 4 ends every sample turn before the switch edge reaches the
         // samples, so a dead electrode gives words of exactly zero.
@@ -1453,6 +1641,15 @@ module fireworm_bpm_tb;
         require(model.gain_clamp_high > 0 && model.gain_clamp_low > 0, "coefficients clamped at both ends");
         read_corr();
         read_all_acc();
+
+        // all electrodes back, first snapshot after a return to full load
+        restore_paths();
+        apb_write(ADDR_BEAM_THRESH, 32'd100);
+        apb_write(ADDR_TURN_OFFSET, 32'd3);
+        gain_after_mode_return(MODE_ORBIT);
+        gain_after_mode_return(MODE_IDLE);
+        acc_reads_against_loop();
+        apb_write(ADDR_TURN_OFFSET, 32'd4);
 
         // electrodes restored, beam threshold back and one channel gain
         // moved, so that the next snapshot differs from the last update
@@ -1800,6 +1997,7 @@ module fireworm_bpm_tb;
             "marker":      test_marker();
             "marker_close": test_marker_close();
             "gain":        test_gain();
+            "gain_acc":    test_gain_acc();
             "blank_dwell": test_blank_dwell();
             "readout":     test_readout();
             "random":      test_random();
