@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# xprop.sh               four-state run of the top after reset
+# xprop.sh               four-state runs of the top after reset
 # ============================================================================
 set -uo pipefail
 
@@ -30,11 +30,28 @@ iverilog -g2012 -DFUNCTIONAL -Irtl -s xprop_tb -o xprop.vvp \
     exit 1
 }
 
-vvp -n xprop.vvp >simulation.log 2>&1
-grep '^xprop:' simulation.log
-if ! grep -q '^xprop: [0-9]* control outputs known' simulation.log; then
-    tail -20 simulation.log
-    echo "xprop: FAIL simulation ended without a result"
-    exit 1
-fi
-grep -q '^xprop: .* 0 unknown$' simulation.log && ! grep -q '^xprop: FAIL' simulation.log
+vvp -n xprop.vvp >unknown_samples.log 2>&1
+vvp -n xprop.vvp +known_samples >known_samples.log 2>&1
+logs=(unknown_samples.log known_samples.log)
+grep -h '^xprop:' "${logs[@]}"
+
+# ---------------------------------------------------------------- results
+passed=1
+
+result() {
+    local line
+    line=$(grep -m 1 "^xprop: $2" "$1")
+    if [ -z "$line" ]; then
+        tail -20 "$1"
+        echo "xprop: FAIL $1 ended without a result"
+        passed=0
+    elif ! [[ $line =~ \ 0\ unknown$ ]]; then
+        passed=0
+    fi
+}
+
+result unknown_samples.log '[0-9]* control outputs known .* with unknown samples,'
+result known_samples.log '[0-9]* control outputs known .* with known samples,'
+result known_samples.log '[0-9]* of [0-9]* data words known while valid'
+
+[ "$passed" -eq 1 ] && ! grep -q '^xprop: FAIL' "${logs[@]}"

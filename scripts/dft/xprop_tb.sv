@@ -1,18 +1,31 @@
 // ============================================================================
-// xprop_tb.sv            control outputs known after reset
+// xprop_tb.sv            control outputs and data words known after reset
 // ============================================================================
 
 `timescale 1ns / 1ps
 
 module xprop_tb;
 
-    localparam int IDLE_CYCLES = 1000;
-    localparam int FULL_CYCLES = 3000;
+    localparam int IDLE_CYCLES   = 1000;
+    localparam int FULL_CYCLES   = 3000;
+    localparam int TURN_SAMPLES  = 98;
+    localparam int HARMONIC      = 23;
+    localparam int CAPTURE_WORDS = 4;
+    localparam real TWO_PI       = 6.283185307179586;
+
+    localparam logic [15:0] ADDR_MODE     = 16'h0004;
+    localparam logic [15:0] ADDR_CONTROL  = 16'h0008;
+    localparam logic [15:0] ADDR_NCO_FTW  = 16'h0020;
+    localparam logic [15:0] ADDR_SCALE    = 16'h0028;
+    localparam logic [15:0] ADDR_FA_SHIFT = 16'h002C;
+    localparam logic [15:0] ADDR_CAP_PTR  = 16'h0038;
+    localparam logic [15:0] ADDR_CAPTURE  = 16'h4000;
 
     logic        adc_clk     = 1'b0;
     logic        apb_pclk    = 1'b0;
     logic        adc_rst_n;
     logic        apb_presetn;
+    logic [15:0] adc_data [4];
     logic        rev_marker  = 1'b0;
     logic [15:0] apb_paddr   = 'x;
     logic        apb_psel    = 1'b0;
@@ -34,15 +47,16 @@ module xprop_tb;
     // ------------------------------------------------------------------------
     // Design under test
     // ------------------------------------------------------------------------
-    // Every data input is unknown, test and scan are off, and the marker
-    // arrives every 98 cycles.
+    // Test and scan are off and the marker arrives every 98 cycles. The ADC
+    // samples stay unknown for the whole run, or with +known_samples become
+    // a known tone once both resets have ended.
     fireworm_bpm dut (
         .adc_clk      (adc_clk),
         .adc_rst_n    (adc_rst_n),
-        .adc_ch0_data (16'bx),
-        .adc_ch1_data (16'bx),
-        .adc_ch2_data (16'bx),
-        .adc_ch3_data (16'bx),
+        .adc_ch0_data (adc_data[0]),
+        .adc_ch1_data (adc_data[1]),
+        .adc_ch2_data (adc_data[2]),
+        .adc_ch3_data (adc_data[3]),
         .rev_marker   (rev_marker),
         .sw_ctrl      (sw_ctrl),
         .tbt_valid    (tbt_valid),
@@ -112,10 +126,31 @@ module xprop_tb;
     // ------------------------------------------------------------------------
     // Check on every cycle after reset
     // ------------------------------------------------------------------------
+    // A data word counts while its valid is exactly 1. The streams are
+    // counted in every run, but only a run with known samples reports them.
+    localparam int TBT     = 0;
+    localparam int FA      = 1;
+    localparam int CAPTURE = 2;
+
     logic               checking = 1'b0;
     int                 cycle    = 0;
     logic [SIGNALS-1:0] seen_unknown = '0;
     int                 first_cycle [SIGNALS];
+    bit                 known_samples;
+    string              stream_name [3] = '{"tbt_data", "fa_data", "capture"};
+    int                 data_words [3] = '{0, 0, 0};
+    int                 unknown_words [3] = '{0, 0, 0};
+    string              first_unknown [3];
+
+    function automatic void count_word(int stream, logic [31:0] word, string where);
+        if ($isunknown(word)) begin
+            if (unknown_words[stream] == 0) begin
+                first_unknown[stream] = $sformatf("cycle %0d, %s", cycle, where);
+            end
+            unknown_words[stream]++;
+        end
+        data_words[stream]++;
+    endfunction
 
     always @(negedge adc_clk) begin
         logic [SIGNALS-1:0] flags;
@@ -127,25 +162,95 @@ module xprop_tb;
                     first_cycle[i] = cycle;
                 end
             end
+            if (tbt_valid === 1'b1) begin
+                count_word(TBT, tbt_data, $sformatf("tag %0d", tbt_tag));
+            end
+            if (fa_valid === 1'b1) begin
+                count_word(FA, fa_data, $sformatf("tag %0d", fa_tag));
+            end
             cycle++;
         end
     end
 
-    int words = 0;
-
     always @(posedge adc_clk) begin
-        rev_marker <= cycle % 98 == 40;
-        words <= words + (tbt_valid === 1'b1);
+        rev_marker <= cycle % TURN_SAMPLES == 40;
     end
 
     // ------------------------------------------------------------------------
-    // Resets, idle, one mode write and full load
+    // ADC samples
     // ------------------------------------------------------------------------
-    // MODE resets to idle, where the partitions' gates stay closed. The
-    // write of full load is the only transfer, and its address and data are
-    // the only known data inputs of the run.
+    // Harmonic 23 of the turn on every channel, with a gain and phase of
+    // its own, so that the four electrodes differ in every position.
+    real carrier [4][TURN_SAMPLES];
+
     initial begin
-        int failed;
+        for (int k = 0; k < 4; k++) begin
+            for (int n = 0; n < TURN_SAMPLES; n++) begin
+                carrier[k][n] = (8000.0 + 1500.0 * k) * $cos(TWO_PI * HARMONIC * n / TURN_SAMPLES + 0.4 * k);
+            end
+        end
+    end
+
+    always @(negedge adc_clk) begin
+        if (known_samples && checking) begin
+            for (int k = 0; k < 4; k++) begin
+                adc_data[k] = 16'($rtoi(carrier[k][cycle % TURN_SAMPLES]));
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // APB transfers
+    // ------------------------------------------------------------------------
+    task automatic apb_transfer(input logic write, input logic [15:0] address, input logic [31:0] wdata,
+                                output logic [31:0] rdata);
+        int waited = 0;
+        @(posedge apb_pclk);
+        apb_paddr  <= address;
+        apb_pwdata <= write ? wdata : 'x;
+        apb_pwrite <= write;
+        apb_psel   <= 1'b1;
+        @(posedge apb_pclk);
+        apb_penable <= 1'b1;
+        do begin
+            @(posedge apb_pclk);
+            waited++;
+        end while (apb_pready !== 1'b1 && waited < 200);
+        rdata = apb_prdata;
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+            $display("xprop: FAIL %s of %04h ended with pready %b, pslverr %b", write ? "write" : "read",
+                     address, apb_pready, apb_pslverr);
+        end
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_paddr   <= 'x;
+        apb_pwdata  <= 'x;
+        apb_pwrite  <= 1'bx;
+    endtask
+
+    task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
+        logic [31:0] ignored;
+        apb_transfer(1'b1, address, data, ignored);
+    endtask
+
+    task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
+        apb_transfer(1'b0, address, 'x, data);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets, idle, settings, full load and capture readout
+    // ------------------------------------------------------------------------
+    // MODE resets to idle, where the partitions' gates stay closed. Every
+    // address and write data is unknown outside its transfer.
+    initial begin
+        int          failed;
+        int          full_start;
+        logic [31:0] word;
+        logic [15:0] address;
+        string       samples;
+
+        known_samples = $test$plusargs("known_samples");
+        samples       = known_samples ? "known" : "unknown";
 
         // Both resets start unknown, as at power-up
         #3;
@@ -159,29 +264,33 @@ module xprop_tb;
 
         repeat (IDLE_CYCLES) @(posedge adc_clk);
 
-        @(posedge apb_pclk);
-        apb_paddr  <= 16'h0004;
-        apb_pwdata <= 32'd2;
-        apb_pwrite <= 1'b1;
-        apb_psel   <= 1'b1;
-        @(posedge apb_pclk);
-        apb_penable <= 1'b1;
-        do begin
-            @(posedge apb_pclk);
-        end while (apb_pready !== 1'b1 && cycle < IDLE_CYCLES + 200);
-        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
-            $display("xprop: FAIL write of MODE ended with pready %b, pslverr %b", apb_pready, apb_pslverr);
-        end
-        apb_psel    <= 1'b0;
-        apb_penable <= 1'b0;
-        apb_paddr   <= 'x;
-        apb_pwdata  <= 'x;
-        apb_pwrite  <= 1'bx;
+        // Settings, capture armed, then full load
+        apb_write(ADDR_NCO_FTW, 32'($rtoi(HARMONIC * 4294967296.0 / TURN_SAMPLES)));
+        apb_write(ADDR_SCALE, {16'd21000, 16'd19000});
+        apb_write(ADDR_FA_SHIFT, 32'd1);
+        apb_write(ADDR_CONTROL, 32'd2);
+        apb_write(ADDR_MODE, 32'd2);
+        full_start = cycle;
 
-        wait (cycle == IDLE_CYCLES + FULL_CYCLES);
+        wait (cycle == full_start + FULL_CYCLES);
+
+        // Capture readout
+        apb_read(ADDR_CAP_PTR, word);
+        if ($isunknown(word) || word < CAPTURE_WORDS) begin
+            $display("xprop: FAIL CAP_PTR reads %0d, fewer than %0d captured words", word, CAPTURE_WORDS);
+        end
+        for (int k = 0; k < 4; k++) begin
+            for (int a = 0; a < CAPTURE_WORDS; a++) begin
+                for (int half = 0; half < 2; half++) begin
+                    address = ADDR_CAPTURE + 16'(4096 * k + 8 * a + 4 * half);
+                    apb_read(address, word);
+                    count_word(CAPTURE, word, $sformatf("address %04h", address));
+                end
+            end
+        end
 
         // A run that never reached full load would check little
-        if (words == 0) begin
+        if (data_words[TBT] == 0) begin
             $display("xprop: FAIL no turn-by-turn word in full load");
         end
 
@@ -192,9 +301,34 @@ module xprop_tb;
                 $display("xprop: FAIL %s unknown from cycle %0d after reset", signal_name(i), first_cycle[i]);
             end
         end
-        $display("xprop: %0d control outputs known for %0d cycles in idle and %0d in full load, %0d unknown",
-                 SIGNALS - failed, IDLE_CYCLES, FULL_CYCLES, failed);
+        $display("xprop: %0d control outputs known for %0d cycles in idle and %0d in full load with %s samples, %0d unknown",
+                 SIGNALS - failed, full_start, cycle - full_start, samples, failed);
+
+        if (known_samples) begin
+            report_words();
+        end
         $finish;
     end
+
+    task automatic report_words();
+        int words_total   = 0;
+        int unknown_total = 0;
+        for (int i = 0; i < 3; i++) begin
+            if (data_words[i] == 0) begin
+                $display("xprop: FAIL no %s word checked", stream_name[i]);
+            end
+            if (unknown_words[i] > 0) begin
+                $display("xprop: FAIL %s unknown while valid in %0d of %0d words, first at %s", stream_name[i],
+                         unknown_words[i], data_words[i], first_unknown[i]);
+            end
+            words_total   += data_words[i];
+            unknown_total += unknown_words[i];
+        end
+        $display("xprop: %0d of %0d data words known while valid (tbt_data %0d of %0d, fa_data %0d of %0d, capture %0d of %0d), %0d unknown",
+                 words_total - unknown_total, words_total,
+                 data_words[TBT] - unknown_words[TBT], data_words[TBT],
+                 data_words[FA] - unknown_words[FA], data_words[FA],
+                 data_words[CAPTURE] - unknown_words[CAPTURE], data_words[CAPTURE], unknown_total);
+    endtask
 
 endmodule
