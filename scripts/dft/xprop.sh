@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# xprop.sh               four-state runs of the top after reset
+# xprop.sh               four-state runs of the top and the deswitch
 # ============================================================================
 set -uo pipefail
 
@@ -30,9 +30,19 @@ iverilog -g2012 -DFUNCTIONAL -Irtl -s xprop_tb -o xprop.vvp \
     exit 1
 }
 
+iverilog -g2012 -DFUNCTIONAL -Irtl -s deswitch_tb -o deswitch.vvp \
+    "$here/deswitch_tb.sv" rtl/deswitch.sv rtl/clk_gate.sv \
+    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+    >deswitch_iverilog.log 2>&1 || {
+    grep -v 'sorry' deswitch_iverilog.log | tail -20
+    echo "xprop: FAIL deswitch check not built"
+    exit 1
+}
+
 vvp -n xprop.vvp >unknown_samples.log 2>&1
 vvp -n xprop.vvp +known_samples >known_samples.log 2>&1
-logs=(unknown_samples.log known_samples.log)
+vvp -n deswitch.vvp >deswitch.log 2>&1
+logs=(unknown_samples.log known_samples.log deswitch.log)
 grep -h '^xprop:' "${logs[@]}"
 
 # ---------------------------------------------------------------- results
@@ -45,7 +55,7 @@ result() {
         tail -20 "$1"
         echo "xprop: FAIL $1 ended without a result"
         passed=0
-    elif ! [[ $line =~ \ 0\ unknown$ ]]; then
+    elif ! [[ $line =~ \ 0\ (unknown|wrong)$ ]]; then
         passed=0
     fi
 }
@@ -53,5 +63,6 @@ result() {
 result unknown_samples.log '[0-9]* control outputs known .* with unknown samples,'
 result known_samples.log '[0-9]* control outputs known .* with known samples,'
 result known_samples.log '[0-9]* of [0-9]* data words known while valid'
+result deswitch.log 'deswitch [0-9]* of 32 electrode words'
 
 [ "$passed" -eq 1 ] && ! grep -q '^xprop: FAIL' "${logs[@]}"

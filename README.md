@@ -133,7 +133,7 @@ Verilog, OpenROAD, OpenSTA and KLayout.
 | `make bench` | the twelve sign-off bench runs in Verilator, with the SRAM-enable assertions |
 | `make place-channel`, `make place-top` | flow through detailed placement at each level |
 | `make power` | mode powers and clock-gating share from gate-level activity |
-| `make dft` | scan shift through every chain, the clock-gate checks and the four-state check |
+| `make dft` | scan shift through every chain, the clock-gate checks and the four-state checks (the top with unknown and with known ADC samples, the deswitch alone) |
 | `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks (4 h 45 min for release 1.0) |
 | `make -C flow LEVEL-eco` | ECO on a routed level, part of `make signoff`: two rounds of repair (the second without setup buffers, the ECO's own rebuffer chains taken out), only the changed nets rerouted, floating rail pieces tied |
 | `make views` | hand-off views of both levels, a manifest and a read-back of each into `build/views/` (run on R13a and R12, every view read back) |
