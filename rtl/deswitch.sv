@@ -56,6 +56,7 @@ module deswitch (
     for (genvar e = 0; e < 4; e++) begin : g_slice
         logic [1:0] pos_q;
         logic       load_q;
+        logic [1:0] source;
 
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
@@ -70,9 +71,10 @@ module deswitch (
             end
         end
 
+        assign source       = 2'(e) - pos_q;
         assign elec_load[e] = load_q;
-        assign elec_i[e]    = word_i[2'(e - int'(pos_q))];
-        assign elec_q[e]    = word_q[2'(e - int'(pos_q))];
+        assign elec_i[e]    = word_i[source];
+        assign elec_q[e]    = word_q[source];
     end
 
     // ------------------------------------------------------------------------
