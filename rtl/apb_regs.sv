@@ -39,6 +39,8 @@ module apb_regs (
     logic   penable_q;
     logic   adc_up;
     logic   adc_down;
+    logic   raise_req;
+    logic   req_clk;
     logic   ack_sync;
     logic   idle_sync;
     logic   prdata_clk;
@@ -102,9 +104,19 @@ module apb_regs (
         end
     end
 
-    // The address and data stay stable through a transfer, so the bridge
-    // takes them straight from these registers once the request is seen.
-    always_ff @(posedge apb_pclk) begin
+    // The request fields are loaded only at the edge that raises the
+    // request and held until the next one. An APB reset leaves the pins
+    // free while the other side may still take the fields.
+    assign raise_req = (state == ST_IDLE) & psel_q & ~adc_down & ~ack_sync & idle_sync;
+
+    clk_gate u_req_gate (
+        .clk       (apb_pclk),
+        .enable    (raise_req),
+        .test_mode (test_mode),
+        .gclk      (req_clk)
+    );
+
+    always_ff @(posedge req_clk) begin
         req_addr  <= apb_paddr[15:2];
         req_write <= apb_pwrite;
         req_wdata <= apb_pwdata;
@@ -132,7 +144,7 @@ module apb_regs (
                             apb_pready  <= 1'b1;
                             apb_pslverr <= 1'b1;
                             state       <= ST_END;
-                        end else if (!ack_sync && idle_sync) begin
+                        end else if (raise_req) begin
                             req   <= 1'b1;
                             state <= ST_WAIT;
                         end
