@@ -51,6 +51,8 @@ module mode_ctrl (
     logic       front_on;
     logic       turn_on;
     logic       full_on;
+    logic       run_soon;
+    logic       full_soon;
     logic       sample_next;
 
     // ------------------------------------------------------------------------
@@ -120,9 +122,14 @@ module mode_ctrl (
     // ------------------------------------------------------------------------
     // Gate enables
     // ------------------------------------------------------------------------
-    assign front_on = run_now | (front_tail != 4'd0);
-    assign turn_on  = run_now | (run_tail != 9'd0);
-    assign full_on  = full_now | (full_tail != 9'd0);
+    // A gate also opens while a mode that needs it waits for its dwell
+    // start, so that its units see the clock edge that ends that cycle.
+    assign run_soon  = (boundary & (cfg_mode != MODE_IDLE)) | (pending & (next_mode != MODE_IDLE));
+    assign full_soon = (boundary & (cfg_mode == MODE_FULL)) | (pending & (next_mode == MODE_FULL));
+
+    assign front_on = run_now | run_soon | (front_tail != 4'd0);
+    assign turn_on  = run_now | run_soon | (run_tail != 9'd0);
+    assign full_on  = full_now | full_soon | (full_tail != 9'd0);
 
     // The top root gates are open during reset, so the reset registers
     // behind them see clock edges. Edge-triggered simulation needs these
