@@ -367,16 +367,12 @@ write of the same memory, the outcome is as follows.
                                                      dwell end. Which one (before or after the update) is
                                                      free.
    ``ACC`` readout while the gain loop reads the     The two are served in turn, the loop first when
-   sums                                              both wait. The loop's reads leave the bus snapshot
-                                                     unchanged. A bus ``ACC_I_LO`` read that reaches the
-                                                     ``adc_clk`` side while one of the loop's four reads
-                                                     waits or is served, or in the cycle after, is served
-                                                     next and replaces the sums that the loop is still
-                                                     loading. The loop then computes the coefficients of
-                                                     channels 2 and 3 (or of channel 3 alone) for that
-                                                     electrode from the sums of the bus read's position.
-                                                     To avoid this, software reads the ``ACC`` window
-                                                     only while ``GAIN_EN`` is 0.
+   sums                                              both wait. A bus read also waits while the loop
+                                                     still takes the sums of its last read, so one that
+                                                     meets the loop's four reads is served after the
+                                                     fourth electrode's sums have been taken. The loop
+                                                     always computes from the sums that it requested,
+                                                     and its reads leave the bus snapshot unchanged.
    ================================================  =====================================================
 
 2.9 Reset of one domain during a transfer

@@ -30,6 +30,7 @@ module apb_bridge (
     input  logic        gain_acc_start,
     input  logic [1:0]  gain_acc_electrode,
     output logic        gain_acc_done,
+    input  logic        gain_acc_hold,
     output logic [1:0]  acc_sel [4],
     output logic        acc_load,
     input  logic [39:0] acc_i [4],
@@ -328,7 +329,8 @@ module apb_bridge (
     // gate is held open while a selection settles. The partition shows the
     // selected position a few cycles after acc_sel changes at its port, and
     // the sums are taken seven cycles after the selection. The gain loop
-    // goes first.
+    // goes first, and a bus read also waits while the loop still takes the
+    // sums of its last read from the port registers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bridge_acc_pend      <= 1'b0;
@@ -361,7 +363,7 @@ module apb_bridge (
                         for (int k = 0; k < 4; k++) begin
                             acc_sel[k] <= gain_acc_electrode_q - 2'(k);
                         end
-                    end else if (bridge_acc_pend) begin
+                    end else if (bridge_acc_pend && !gain_acc_hold) begin
                         service         <= SV_SETTLE;
                         owner_gain      <= 1'b0;
                         bridge_acc_pend <= 1'b0;

@@ -130,6 +130,7 @@ module fireworm_bpm (
     logic        gain_acc_start;
     logic [1:0]  gain_acc_electrode;
     logic        gain_acc_done;
+    logic        gain_acc_hold;
     logic        gain_wr;
     logic [1:0]  gain_wr_channel;
     logic [1:0]  gain_wr_pos;
@@ -799,6 +800,7 @@ module fireworm_bpm (
         .acc_start     (gain_acc_start),
         .acc_electrode (gain_acc_electrode),
         .acc_done      (gain_acc_done),
+        .acc_hold      (gain_acc_hold),
         .acc_i         (acc_i_q),
         .acc_q         (acc_q_q),
         .busy          (gain_busy),
@@ -858,6 +860,7 @@ module fireworm_bpm (
         .gain_acc_start     (gain_acc_start),
         .gain_acc_electrode (gain_acc_electrode),
         .gain_acc_done      (gain_acc_done),
+        .gain_acc_hold      (gain_acc_hold),
         .acc_sel            (acc_sel),
         .acc_load           (acc_load),
         .acc_i              (acc_i_q),

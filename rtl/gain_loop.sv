@@ -16,6 +16,7 @@ module gain_loop (
     input  logic        acc_done,
     input  logic [39:0] acc_i [4],
     input  logic [39:0] acc_q [4],
+    output logic        acc_hold,
 
     output logic        busy,
     output logic        wr_valid,
@@ -313,6 +314,11 @@ module gain_loop (
     assign acc_start = ((state == ST_IDLE) & snapshot & (&acc_full) & run)
                      | ((state == ST_SCALE_S) & (pair == 2'd3) & (electrode != 2'd3));
     assign acc_electrode = (state == ST_IDLE) ? 2'd0 : electrode + 2'd1;
+
+    // The port registers' sums must stay as read until the last of the
+    // electrode's loads, so the bridge serves no bus read meanwhile.
+    assign acc_hold = (state == ST_SUM) | (state == ST_RANGE) | (state == ST_NORM)
+                    | (state == ST_SCALE_R) | (state == ST_SCALE_S);
 
     // The four sums come from the port registers of the four partitions,
     // along the whole strip, so each is taken into a local register one
