@@ -137,30 +137,62 @@ Both are fixed in the RTL and covered by the sign-off bench.
 ===================================
 
 Each case in which two requests meet was checked against the RTL, and
-three faults were found. The RTL is frozen, so each stands open with
-its outcome and the rule that avoids it in the interface document.
+three faults were found, all now fixed in the RTL. The first two are
+covered by the bench, and the third rests on reading the RTL.
 
 .. table:: Findings of the interface review
 
    ===  ============================================  ========  ===================================================  ==================================================
    no.  failing case                                  severity  fix                                                  covered by and state
    ===  ============================================  ========  ===================================================  ==================================================
-   23   A bus read of ``ACC_I_LO`` that reaches the   moderate  None in the frozen RTL. *fireworm-bpm interface*,    No bench run reads ``ACC`` while the loop runs.
-        ``adc_clk`` side within about 11 cycles of              section 2.8, gives the outcome, and software reads   Open.
-        one of the gain loop's four window-sum reads            the ``ACC`` window only while ``GAIN_EN`` is 0.
-        is served next, and its snapshot reloads the
+   23   A bus read of ``ACC_I_LO`` that reaches the   moderate  ``gain_loop`` holds bus reads of the window sums     ``+test=gain``: one ``ACC_I_LO`` read near each of
+        ``adc_clk`` side within about 11 cycles of              off while it takes the sums of one of its reads      31 snapshot points, 80 cycles before to 40 after,
+        one of the gain loop's four window-sum reads            (*fireworm-bpm interface*, section 2.8).             coefficients and positions against the model.
+        is served next, and its snapshot reloads the                                                                 Passes (bench on the RTL).
         sums that the loop is still taking, so the
         coefficients of channels 2 and 3 are
         computed from another position's sums.
-   24   ``apb_presetn`` falling in the APB cycle      minor     None in the frozen RTL. *fireworm-bpm interface*,    No bench run resets the APB side during a
-        after a request is raised lets the                      section 2.9, gives the outcome, and software writes  transfer. Open.
-        ``adc_clk`` side take the address, direction            again after an APB reset.
-        and write data that the pins carry in reset,
+   24   ``apb_presetn`` falling in the APB cycle      minor     ``apb_regs`` loads the request's fields only at the  ``+test=apb_reset``: ``apb_presetn`` falls shortly
+        after a request is raised lets the                      edge that raises the request and holds them until    before the edge that ends a write's wait state
+        ``adc_clk`` side take the address, direction            the next one.                                        while the pins carry another access, 24 rounds.
+        and write data that the pins carry in reset,                                                                 Passes (bench on the RTL).
         so an access that the master never issued
         can be performed.
-   25   ``adc_rst_n`` rising while ``adc_clk`` is     minor     None in the frozen RTL. *fireworm-bpm interface*,    No bench run stops ``adc_clk``. Open.
-        stopped: the APB side stops refusing                    section 2.9, requires ``adc_clk`` to run when
-        transfers, but the ``adc_clk`` side leaves              ``adc_rst_n`` rises.
+   25   ``adc_rst_n`` rising while ``adc_clk`` is     minor     The APB side now refuses transfers until the         No bench run stops ``adc_clk``. The outcome rests
+        stopped: the APB side stops refusing                    ``adc_clk`` side reports ready again (row 28), so    on reading the RTL. Open.
+        transfers, but the ``adc_clk`` side leaves              they end with PSLVERR while its clock is stopped.
         reset later with the request already high,
         and the transfer is never answered.
+   ===  ============================================  ========  ===================================================  ==================================================
+
+6. Findings of the RTL review
+=============================
+
+A review of the top's RTL against the specification and the language
+standard found three further faults, all fixed in the RTL.
+
+.. table:: Findings of the RTL review
+
+   ===  ============================================  ========  ===================================================  ==================================================
+   no.  failing case                                  severity  fix                                                  covered by and state
+   ===  ============================================  ========  ===================================================  ==================================================
+   26   After a change back to full load the gain     moderate  ``mode_ctrl`` also opens each root gate from the     ``+test=gain``: returns to full load from
+        loop takes no snapshot in the first dwell:              boundary that takes a mode needing it and while      orbit-only and from idle, snapshot by the first
+        its gate opens one cycle after the dwell                that mode is pending, so every unit sees the edge    dwell's snapshot point and coefficients against
+        start that applies the mode, so the loop                of its dwell start.                                  the model. Passes (bench on the RTL).
+        never sees that dwell start, and the
+        coefficients come one dwell late.
+   27   The deswitch index is signed, so in a         moderate  The index is the unsigned ``2'(e) - pos_q``. No      ``scripts/dft/xprop.sh``: the deswitch alone in
+        four-state simulator two of the four                    other index of the RTL is signed or can leave its    each position, and the top with known samples,
+        electrode words are unknown in every                    range in operation.                                  every data word known while valid. Passes.
+        position, and ``tbt_data``, ``fa_data`` and
+        the capture reads with them.
+   28   The APB side's ``adc_rst_n`` flag reaches     serious   The flag is gone. The ``adc_clk`` side's ready       Sign-off's crossings check, and
+        the sequencer, ``apb_pready``,                          level and the APB side's resync level, each through  ``+test=adc_reset``: reset pulses swept across
+        ``apb_pslverr`` and the read-data gate                  ``sync_2ff``, carry a reset across, and the          writes and reads, judged by *fireworm-bpm
+        without a synchronizer, so its flops can                response word has no reset (specification, section   interface*, section 2.9. Both pass.
+        take a reset differently: the bus hangs, a              4.3).
+        transfer that the reset overlapped ends
+        OKAY, or the read data is taken while it is
+        cleared.
    ===  ============================================  ========  ===================================================  ==================================================

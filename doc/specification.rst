@@ -491,8 +491,10 @@ synchronizer. A reset of one domain alone does the following.
                       data, and a word being written when the reset
                       meets it is left as *fireworm-bpm interface*,
                       section 2.9, gives. The APB side answers every
-                      access with PSLVERR while the reset lasts and for
-                      any transfer it overlapped. The first turn start after release
+                      access with PSLVERR until the ``adc_clk`` side is
+                      ready again (section 4.3), and any transfer it
+                      overlapped, except one that completes before the
+                      APB side sees the reset. The first turn start after release
                       is a dwell boundary and its sample turn a restart.
    ``apb_presetn``    Only the APB side of the bridge is reset. Beam
                       processing, registers and streams go on unchanged.
@@ -508,24 +510,31 @@ scanned. All four channels leave reset in the same cycle.
 4.3 APB bridge
 --------------
 
-The APB side holds the address, data and direction of a transfer and
-raises a request level. The ``adc_clk`` side synchronizes the request
-(``sync_2ff``, reset value 1), performs the access and raises the
-acknowledge, and drops it when it sees the request low. The APB side
-completes the transfer when it sees the acknowledge, drops the request,
-and raises a new request only when it sees the acknowledge low and the
-``adc_clk`` side idle.
+The APB side loads the address, data and direction of a transfer at the
+edge that raises a request level, and holds them until the next request.
+The ``adc_clk`` side synchronizes the request (``sync_2ff``, reset value
+1), performs the access, loads the response word and raises the
+acknowledge, and drops it when it sees the request low. The response
+word has no reset and changes only when a later request is accepted. The
+APB side completes the transfer when it sees the acknowledge, drops the
+request, and raises a new request only when it sees the acknowledge low
+and the ``adc_clk`` side idle.
 
-Two rules cover a reset of one side:
+Three rules cover a reset of one side:
 
 - The request synchronizer resets to 1, and after its reset the
   ``adc_clk`` side accepts a request only after it has seen the request
   low. A request that was high across an ``adc_rst_n`` pulse is never
   performed late.
-- ``adc_rst_n`` also sets, asynchronously, a flag in the APB domain that
-  is released two APB cycles after the reset ends. A transfer that sees
-  the flag ends with PSLVERR and drops its request, however short the
-  reset pulse was.
+- A reset of the ``adc_clk`` side lowers its ready level at once, and
+  that side raises it again only after it has seen the APB side's resync
+  level high and the request low. The APB side synchronizes the ready
+  level (``sync_2ff``), raises resync while it sees ready low, refuses
+  every new transfer with PSLVERR while ready is low, and ends a waiting
+  transfer with PSLVERR and drops its request. A request raised before
+  the APB side saw the reset is therefore never performed, however short
+  the reset pulse was. A transfer that completes before the APB side sees
+  the reset ends normally (*fireworm-bpm interface*, section 2.9).
 - After ``apb_presetn`` the APB side keeps the request low until the
   ``adc_clk`` side reports idle with the acknowledge low. An operation
   that lost its request finishes on the ``adc_clk`` side without an

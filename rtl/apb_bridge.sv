@@ -14,6 +14,8 @@ module apb_bridge (
     input  logic [31:0] req_wdata,
     output logic        ack,
     output logic        idle,
+    output logic        ready,
+    input  logic        resync,
     output logic [31:0] rsp_data,
     output logic        rsp_error,
 
@@ -76,6 +78,7 @@ module apb_bridge (
     state_t      state;
     state_t      state_next;
     logic        req_sync;
+    logic        resync_sync;
     logic        seen_low;
     logic        accept;
     logic [15:2] addr;
@@ -127,7 +130,28 @@ module apb_bridge (
         .q     (req_sync)
     );
 
-    assign accept = (state == ST_IDLE) & req_sync & seen_low;
+    // After a reset this side is ready again only once the APB side has
+    // seen it unready and has dropped its request. A request raised just
+    // before the APB side saw the reset therefore waits, and is refused.
+    sync_2ff #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_resync_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (resync),
+        .q     (resync_sync)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+        end else if (resync_sync && !req_sync) begin
+            ready <= 1'b1;
+        end
+    end
+
+    assign accept = (state == ST_IDLE) & req_sync & seen_low & ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -289,21 +313,18 @@ module apb_bridge (
         end
     end
 
+    // The response has no reset. The APB side may be taking it when
+    // adc_rst_n falls, and it changes only once a new request is accepted.
     clk_gate u_rsp_gate (
         .clk       (clk),
-        .enable    (rsp_take | ~rst_n),
+        .enable    (rsp_take),
         .test_mode (test_mode),
         .gclk      (rsp_clk)
     );
 
-    always_ff @(posedge rsp_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rsp_data  <= 32'd0;
-            rsp_error <= 1'b0;
-        end else begin
-            rsp_data  <= rsp_next;
-            rsp_error <= rsp_error_next;
-        end
+    always_ff @(posedge rsp_clk) begin
+        rsp_data  <= rsp_next;
+        rsp_error <= rsp_error_next;
     end
 
     // ------------------------------------------------------------------------

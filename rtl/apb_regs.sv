@@ -5,7 +5,6 @@
 module apb_regs (
     input  logic        apb_pclk,
     input  logic        apb_presetn,
-    input  logic        adc_rst_n,
     input  logic        test_mode,
 
     input  logic [15:0] apb_paddr,
@@ -23,6 +22,8 @@ module apb_regs (
     output logic [31:0] req_wdata,
     input  logic        ack,
     input  logic        idle,
+    input  logic        ready,
+    output logic        resync,
     input  logic [31:0] rsp_data,
     input  logic        rsp_error
 );
@@ -37,8 +38,7 @@ module apb_regs (
     logic   rst_n;
     logic   psel_q;
     logic   penable_q;
-    logic   adc_up;
-    logic   adc_down;
+    logic   ready_sync;
     logic   raise_req;
     logic   req_clk;
     logic   ack_sync;
@@ -57,19 +57,28 @@ module apb_regs (
         .rst_n     (rst_n)
     );
 
-    // The sample-clock reset sets the down flag at once and releases it two
-    // APB cycles after it ends, however short the pulse was.
+    // The adc_clk side's ready level falls with its reset and rises again
+    // only after it has seen resync and the request low, so a request
+    // raised before this side saw the reset is never performed. The
+    // synchronizer resets to 1, and no request is raised before the idle
+    // level has passed its own two stages.
     sync_2ff #(
         .WIDTH       (1),
-        .RESET_VALUE (1'b0)
-    ) u_adc_reset_flag (
+        .RESET_VALUE (1'b1)
+    ) u_ready_sync (
         .clk   (apb_pclk),
-        .rst_n (adc_rst_n),
-        .d     (1'b1),
-        .q     (adc_up)
+        .rst_n (rst_n),
+        .d     (ready),
+        .q     (ready_sync)
     );
 
-    assign adc_down = ~adc_up;
+    always_ff @(posedge apb_pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            resync <= 1'b0;
+        end else begin
+            resync <= ~ready_sync;
+        end
+    end
 
     sync_2ff #(
         .WIDTH       (1),
@@ -107,7 +116,7 @@ module apb_regs (
     // The request fields are loaded only at the edge that raises the
     // request and held until the next one. An APB reset leaves the pins
     // free while the other side may still take the fields.
-    assign raise_req = (state == ST_IDLE) & psel_q & ~adc_down & ~ack_sync & idle_sync;
+    assign raise_req = (state == ST_IDLE) & psel_q & ready_sync & ~ack_sync & idle_sync;
 
     clk_gate u_req_gate (
         .clk       (apb_pclk),
@@ -140,7 +149,7 @@ module apb_regs (
             case (state)
                 ST_IDLE: begin
                     if (psel_q) begin
-                        if (adc_down) begin
+                        if (!ready_sync) begin
                             apb_pready  <= 1'b1;
                             apb_pslverr <= 1'b1;
                             state       <= ST_END;
@@ -151,7 +160,7 @@ module apb_regs (
                     end
                 end
                 ST_WAIT: begin
-                    if (adc_down) begin
+                    if (!ready_sync) begin
                         req         <= 1'b0;
                         apb_pready  <= 1'b1;
                         apb_pslverr <= 1'b1;
@@ -174,7 +183,7 @@ module apb_regs (
 
     clk_gate u_prdata_gate (
         .clk       (apb_pclk),
-        .enable    (((state == ST_WAIT) & ack_sync & ~adc_down) | ~rst_n),
+        .enable    (((state == ST_WAIT) & ack_sync & ready_sync) | ~rst_n),
         .test_mode (test_mode),
         .gclk      (prdata_clk)
     );

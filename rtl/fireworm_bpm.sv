@@ -99,6 +99,8 @@ module fireworm_bpm (
     logic [31:0] bridge_wdata;
     logic        bridge_ack;
     logic        bridge_idle;
+    logic        bridge_ready;
+    logic        bridge_resync;
     logic [31:0] bridge_rsp_data;
     logic        bridge_rsp_error;
     logic        reg_write;
@@ -818,7 +820,6 @@ module fireworm_bpm (
     apb_regs u_apb_regs (
         .apb_pclk    (apb_pclk),
         .apb_presetn (apb_presetn),
-        .adc_rst_n   (adc_rst_n),
         .test_mode   (test_mode),
         .apb_paddr   (apb_paddr),
         .apb_psel    (apb_psel),
@@ -834,6 +835,8 @@ module fireworm_bpm (
         .req_wdata   (bridge_wdata),
         .ack         (bridge_ack),
         .idle        (bridge_idle),
+        .ready       (bridge_ready),
+        .resync      (bridge_resync),
         .rsp_data    (bridge_rsp_data),
         .rsp_error   (bridge_rsp_error)
     );
@@ -848,6 +851,8 @@ module fireworm_bpm (
         .req_wdata          (bridge_wdata),
         .ack                (bridge_ack),
         .idle               (bridge_idle),
+        .ready              (bridge_ready),
+        .resync             (bridge_resync),
         .rsp_data           (bridge_rsp_data),
         .rsp_error          (bridge_rsp_error),
         .reg_write          (reg_write),

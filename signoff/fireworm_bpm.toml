@@ -41,11 +41,12 @@ reason = "byte address bits below the 32-bit register word, ignored by the regis
 # and acknowledge levels cross through two-flop synchronizers, and the
 # request's address, data and write bit, like the response's data and
 # error, are held for the whole transfer and taken only when the
-# synchronized level arrives.
+# synchronized level arrives. The adc_clk side's ready level and the APB
+# side's resync level carry a reset of the adc_clk side across.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.ack", "u_apb_bridge.idle", "u_apb_regs.req"]
-reason = "request, acknowledge and idle levels of the bridge handshake, each through sync_2ff"
+from   = ["u_apb_bridge.ack", "u_apb_bridge.idle", "u_apb_bridge.ready", "u_apb_regs.req", "u_apb_regs.resync"]
+reason = "request, acknowledge, idle, ready and resync levels of the bridge handshake, each through sync_2ff"
 
 [[crossing]]
 scheme = "reset"
@@ -56,20 +57,20 @@ reason = "APB reset, asserted asynchronously and released through its synchroniz
 [[crossing]]
 scheme = "reset"
 from   = ["adc_rst_n"]
-to     = ["u_adc_reset_sync.g_load[*].stage3", "u_adc_reset_sync.stage1", "u_adc_reset_sync.stage2", "u_apb_regs.u_adc_reset_flag.q", "u_apb_regs.u_adc_reset_flag.stage1"]
-reason = "sample-clock reset, released through its synchronizer, and the APB side's flag that it sets asynchronously to end a transfer in flight"
+to     = ["u_adc_reset_sync.g_load[*].stage3", "u_adc_reset_sync.stage1", "u_adc_reset_sync.stage2"]
+reason = "sample-clock reset, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.req_write", "u_apb_regs.req_wdata", "u_apb_regs.req_addr"]
 to     = ["u_apb_bridge.write", "u_apb_bridge.reg_wdata", "u_apb_bridge.addr"]
-reason = "request held from the raised request until the acknowledge is seen, taken on the synchronized request"
+reason = "request fields loaded only at the edge that raises the request and held until the next one, which waits for the adc_clk side to be idle; taken on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge.rsp_data", "u_apb_bridge.rsp_error"]
 to     = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
-reason = "response held while the acknowledge is high, taken on the synchronized acknowledge"
+reason = "response without reset, loaded before the acknowledge rises and held until a later request is accepted; taken on the synchronized acknowledge"
 
 # ---------------------------------------------------------------- layout decks
 # The kit's extra rules run on the partition's own GDS. Over the whole top
