@@ -392,11 +392,21 @@ resets are released at different times, the outcome is as follows.
    case                                              outcome
    ================================================  =====================================================
    APB access while ``adc_rst_n`` is low or within   PSLVERR after one wait state, and nothing is
-   two APB cycles after it rises                     performed.
-   ``adc_rst_n`` pulses during a transfer (for       PSLVERR. Every register holds its reset value
-   example a write)                                  afterwards. A request that was high across the
+   four APB cycles after it rises                    performed. An access counts from its setup cycle.
+                                                     One that begins while ``adc_rst_n`` is low ends with
+                                                     PSLVERR after one wait state. One that begins within
+                                                     four APB cycles after the rise ends with PSLVERR or
+                                                     completes normally, which is free.
+   ``adc_rst_n`` pulses during a transfer (for       PSLVERR within four APB cycles after the pulse
+   example a write)                                  begins. Every register holds its reset value
+                                                     afterwards. A request that was high across the
                                                      pulse is never performed later, however short the
-                                                     pulse.
+                                                     pulse. A pulse that begins in the last three APB
+                                                     cycles of the transfer (the cycle with
+                                                     ``apb_pready`` high and the two before it) can
+                                                     instead let it complete normally, with the result
+                                                     from before the pulse: a write is then performed
+                                                     and cleared by the reset.
    ``adc_rst_n`` pulses during a capture or          PSLVERR. The captures return to idle with
    history read                                      ``CAP_PTR`` at 0, and every fill count is 0. The
                                                      SRAM contents are kept, and a later read returns
@@ -413,17 +423,20 @@ resets are released at different times, the outcome is as follows.
                                                      side effect (bit 3 cleared, new snapshot). Otherwise
                                                      nothing is performed. Which of the two occurs is
                                                      free, so software writes again after an APB reset.
-   ``apb_presetn`` falls in the APB cycle after      The ``adc_clk`` side can take the address, direction
-   the request is raised (the second cycle of the    and write data that the pins carry at the end of
-   access phase)                                     that cycle, already in reset, and perform that
-                                                     access instead of the one that the master issued.
+   ``apb_presetn`` falls in the APB cycle after      As in the row above. The address, direction and
+   the request is raised (the second cycle of the    write data are held from the edge that raised the
+   access phase)                                     request, so the ``adc_clk`` side performs the
+                                                     access that the master issued or nothing.
    Transfer after ``apb_presetn`` rises              It waits until the ``adc_clk`` side is idle, then
-                                                     completes normally.
+                                                     completes normally. If ``adc_rst_n`` is low when it
+                                                     begins, it ends with PSLVERR after one or more wait
+                                                     states, or it completes normally if ``adc_rst_n``
+                                                     rises while it waits, which is free.
    ``adc_rst_n`` and ``apb_presetn`` released in     The order is free. Once both sides are out of reset,
-   either order                                      a transfer ends with PSLVERR until two APB cycles
+   either order                                      a transfer ends with PSLVERR until four APB cycles
                                                      after ``adc_rst_n`` rose, and every later transfer
                                                      completes normally.
-   ``adc_rst_n`` rises while ``adc_clk`` is          The APB side stops refusing transfers two APB
+   ``adc_rst_n`` rises while ``adc_clk`` is          The APB side stops refusing transfers four APB
    stopped                                           cycles later, but the ``adc_clk`` side stays in
                                                      reset until its clock runs. A transfer started in
                                                      between is never answered, even after ``adc_clk``

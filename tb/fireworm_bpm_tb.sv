@@ -80,6 +80,7 @@ module fireworm_bpm_tb;
     localparam int    ERROR_LIMIT    = 10;
     localparam int    LATENCY_LIMIT  = 294;
     localparam real   APB_HALF_NS    = 10.0;
+    localparam real   APB_PERIOD_NS  = 2.0 * APB_HALF_NS;
     localparam real   TWO_PI         = 6.283185307179586;
 
     bpm_model model;
@@ -287,8 +288,11 @@ module fireworm_bpm_tb;
     bit     adc_reset_request;
     bit     adc_reset_glitch;
     bit     adc_in_reset;
-    realtime adc_reset_assert_time;
-    realtime adc_reset_release_time;
+
+    // The model as it stood before its last reset, for a transfer that
+    // completes with the result from before an adc_rst_n pulse
+    bpm_model model_before_reset;
+    realtime  model_saved_time;
 
     int      tbt_index;
     logic [1:0]  tbt_last_tag;
@@ -467,6 +471,14 @@ module fireworm_bpm_tb;
         end
     endfunction
 
+    // The copy ends its windows at the previous cycle, so that the reset
+    // values entered in the shared timelines fall outside them.
+    function automatic void save_model();
+        model_before_reset       = new model;
+        model_before_reset.cycle = cycle - 1;
+        model_saved_time         = $realtime;
+    endfunction
+
     always @(negedge adc_clk) begin
         logic signed [15:0] sample[4];
         bit marker;
@@ -475,6 +487,7 @@ module fireworm_bpm_tb;
 
         // a reset pulse shorter than a cycle acted since the last edge
         if (adc_reset_glitch) begin
+            save_model();
             model.cycle = cycle;
             model.reset();
             reset_stream_checkers();
@@ -495,13 +508,11 @@ module fireworm_bpm_tb;
         model.cycle = cycle;
         if (adc_reset_request) begin
             if (!adc_in_reset)
-                adc_reset_assert_time = $realtime;
+                save_model();
             adc_in_reset = 1'b1;
             model.reset();
             reset_stream_checkers();
         end else begin
-            if (adc_in_reset)
-                adc_reset_release_time = $realtime;
             adc_in_reset = 1'b0;
             model.step(cycle, marker, sample);
         end
@@ -535,15 +546,77 @@ module fireworm_bpm_tb;
         apb_reset_held = apb_presetn === 1'b0;
     end
 
+    // ------------------------------------------------------------------------
+    // adc_rst_n edges
+    // ------------------------------------------------------------------------
+
+    realtime adc_fall_time[$];
+    realtime adc_rise_time[$];
+
+    always @(negedge adc_rst_n) begin
+        adc_fall_time.push_back($realtime);
+        if (adc_fall_time.size() > 16)
+            void'(adc_fall_time.pop_front());
+    end
+
+    always @(posedge adc_rst_n) begin
+        adc_rise_time.push_back($realtime);
+        if (adc_rise_time.size() > 16)
+            void'(adc_rise_time.pop_front());
+    end
+
+    function automatic bit adc_low_at(realtime t);
+        realtime fall;
+        realtime rise;
+        fall = -1.0;
+        rise = -1.0;
+        foreach (adc_fall_time[i])
+            if (adc_fall_time[i] <= t)
+                fall = adc_fall_time[i];
+        foreach (adc_rise_time[i])
+            if (adc_rise_time[i] <= t)
+                rise = adc_rise_time[i];
+        return fall > rise;
+    endfunction
+
+    function automatic realtime adc_first_fall(realtime from);
+        foreach (adc_fall_time[i])
+            if (adc_fall_time[i] >= from)
+                return adc_fall_time[i];
+        return -1.0;
+    endfunction
+
+    function automatic realtime adc_last_rise(realtime limit);
+        realtime rise;
+        rise = -1.0;
+        foreach (adc_rise_time[i])
+            if (adc_rise_time[i] <= limit)
+                rise = adc_rise_time[i];
+        return rise;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Transfers
+    // ------------------------------------------------------------------------
+
+    typedef struct {
+        logic [31:0] rdata;
+        bit          error;
+        bit          lost;
+        longint      start_cycle;
+        realtime     setup_time;
+        realtime     ready_time;
+        int          wait_states;
+    } apb_transfer_t;
+
     // Transfers start and end on a falling edge of apb_pclk, so the slave
     // samples stable signals and its registered outputs are read mid-cycle.
+    // The setup cycle opens at the rising edge before apb_psel is raised.
     task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata, output bit error_response, output bit lost,
-                              output longint start_cycle, output realtime start_time);
-        int waited;
-        lost        = 1'b0;
-        start_cycle = cycle;
-        start_time  = $realtime;
+                              output apb_transfer_t transfer);
+        transfer.lost        = 1'b0;
+        transfer.start_cycle = cycle;
+        transfer.setup_time  = $realtime - APB_HALF_NS;
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
         apb_paddr   = address;
@@ -551,36 +624,75 @@ module fireworm_bpm_tb;
         apb_pwdata  = write ? wdata : 32'h5A5A_A5A5;
         @(negedge apb_pclk);
         if (apb_presetn !== 1'b1)
-            lost = 1'b1;
+            transfer.lost = 1'b1;
         apb_penable = 1'b1;
-        if (!lost && apb_pready === 1'b1)
+        if (!transfer.lost && apb_pready === 1'b1)
             fail($sformatf("transfer to %04h without a wait state", address));
-        waited = 0;
-        while (!lost && apb_pready !== 1'b1) begin
+        transfer.wait_states = 0;
+        while (!transfer.lost && apb_pready !== 1'b1) begin
             @(negedge apb_pclk);
             if (apb_presetn !== 1'b1)
-                lost = 1'b1;
-            waited++;
-            if (waited > 3000) begin
+                transfer.lost = 1'b1;
+            transfer.wait_states++;
+            if (transfer.wait_states > 3000) begin
                 fail($sformatf("APB transfer to %04h never completed", address));
                 finish_run();
             end
         end
-        rdata          = apb_prdata;
-        error_response = apb_pslverr;
-        if (!lost)
+        transfer.ready_time = $realtime;
+        transfer.rdata      = apb_prdata;
+        transfer.error      = apb_pslverr;
+        if (!transfer.lost)
             @(negedge apb_pclk);
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite  = 1'b0;
     endtask
 
-    function automatic bit adc_reset_overlap(realtime start_time);
-        return adc_in_reset || adc_reset_assert_time >= start_time || adc_reset_release_time >= start_time;
-    endfunction
+    // What the interface allows for a transfer near adc_rst_n. The last
+    // three APB cycles of a transfer open two rising edges before the one
+    // that raised apb_pready. A transfer that completes normally around a
+    // later pulse is judged against the model from before the pulse, and
+    // a write is not kept because the reset clears it.
+    function automatic void adc_reset_rule(input apb_transfer_t transfer, output bit must_refuse,
+                                           output bit may_refuse, output bit before_pulse,
+                                           output bpm_model reference, output string problem);
+        realtime fall;
+        realtime rise;
+        realtime ready_edge;
+        must_refuse  = 1'b0;
+        may_refuse   = 1'b0;
+        before_pulse = 1'b0;
+        reference    = model;
+        problem      = "";
+        ready_edge   = transfer.ready_time - APB_HALF_NS;
+        fall         = adc_first_fall(transfer.setup_time);
+        rise         = adc_last_rise(transfer.setup_time);
 
-    function automatic bit adc_reset_recent(realtime start_time);
-        return adc_reset_release_time >= start_time - 4.0 * APB_HALF_NS;
+        // begun in reset
+        if (adc_low_at(transfer.setup_time)) begin
+            must_refuse = 1'b1;
+            if (transfer.error && transfer.wait_states != 1)
+                problem = $sformatf("begun while adc_rst_n low, PSLVERR after %0d wait states",
+                                    transfer.wait_states);
+
+        // pulse during or just after the transfer
+        end else if (fall >= 0.0) begin
+            before_pulse = 1'b1;
+            if (model_saved_time >= fall)
+                reference = model_before_reset;
+            if (fall < ready_edge - 2.0 * APB_PERIOD_NS) begin
+                must_refuse = 1'b1;
+                if (transfer.error && ready_edge - fall > 4.0 * APB_PERIOD_NS)
+                    problem = $sformatf("PSLVERR %0.1f ns after adc_rst_n fell", ready_edge - fall);
+            end else if (fall <= ready_edge + APB_PERIOD_NS) begin
+                may_refuse = 1'b1;
+            end
+
+        // begun within four APB cycles after the rise
+        end else if (rise >= 0.0 && transfer.setup_time - rise <= 4.0 * APB_PERIOD_NS) begin
+            may_refuse = 1'b1;
+        end
     endfunction
 
     logic [31:0] last_read;
@@ -623,15 +735,15 @@ module fireworm_bpm_tb;
     end
 
     task automatic write_transfer(input logic [15:0] address, input logic [31:0] data, input bit immediate);
-        write_class_e kind;
-        bit     refused;
-        bit     error_response;
-        bit     lost;
-        longint start_cycle;
-        realtime start_time;
-        logic [31:0] rdata;
-        string  problem;
-        longint waited;
+        write_class_e  kind;
+        bit            refused;
+        apb_transfer_t transfer;
+        bit            must_refuse;
+        bit            may_refuse;
+        bit            before_pulse;
+        bpm_model      reference;
+        string         problem;
+        longint        waited;
 
         if (!immediate)
             @(negedge apb_pclk);
@@ -647,60 +759,74 @@ module fireworm_bpm_tb;
             end
         end
         refused = model.write_refused(address, data);
-        apb_access(1'b1, address, data, rdata, error_response, lost, start_cycle, start_time);
-        last_error = error_response;
+        apb_access(1'b1, address, data, transfer);
+        last_error = transfer.error;
         if (verbose)
-            $display("apb write %04h %08h cycles %0d to %0d%s", address, data, start_cycle, cycle,
-                     error_response ? " refused" : "");
-        if (lost)
+            $display("apb write %04h %08h cycles %0d to %0d%s", address, data, transfer.start_cycle, cycle,
+                     transfer.error ? " refused" : "");
+        if (transfer.lost)
             return;
-        if (adc_reset_overlap(start_time)) begin
-            if (!error_response)
+
+        adc_reset_rule(transfer, must_refuse, may_refuse, before_pulse, reference, problem);
+        if (problem != "")
+            fail($sformatf("write %04h: %s", address, problem));
+        if (must_refuse) begin
+            if (!transfer.error)
                 fail($sformatf("write %04h across adc_rst_n not refused", address));
-        end else if (adc_reset_recent(start_time) && error_response) begin
-            // refusal is allowed in the first APB cycles after adc_rst_n
-        end else if (refused) begin
-            if (!error_response)
+            return;
+        end
+        if (may_refuse && transfer.error)
+            return;
+        if (before_pulse)
+            refused = reference.write_refused(address, data);
+
+        if (refused) begin
+            if (!transfer.error)
                 fail($sformatf("write %08h to %04h not refused", data, address));
-        end else begin
-            if (error_response)
-                fail($sformatf("write %08h to %04h refused", data, address));
-            else begin
-                problem = model.write_window_check(kind, start_cycle);
-                if (problem != "")
-                    fail($sformatf("write to %04h not clear of its events: %s", address, problem));
-                model.apply_write(address, data);
-            end
+        end else if (transfer.error) begin
+            fail($sformatf("write %08h to %04h refused", data, address));
+        end else if (!before_pulse) begin
+            problem = model.write_window_check(kind, transfer.start_cycle);
+            if (problem != "")
+                fail($sformatf("write to %04h not clear of its events: %s", address, problem));
+            model.apply_write(address, data);
         end
     endtask
 
     task automatic read_transfer(input logic [15:0] address, input bit immediate);
-        bit     error_response;
-        bit     lost;
-        longint start_cycle;
-        realtime start_time;
-        logic [31:0] data;
-        string  problem;
+        apb_transfer_t transfer;
+        bit            must_refuse;
+        bit            may_refuse;
+        bit            before_pulse;
+        bpm_model      reference;
+        string         problem;
 
         if (!immediate)
             @(negedge apb_pclk);
-        apb_access(1'b0, address, 32'd0, data, error_response, lost, start_cycle, start_time);
-        last_read  = data;
-        last_error = error_response;
-        if (lost)
+        apb_access(1'b0, address, 32'd0, transfer);
+        last_read  = transfer.rdata;
+        last_error = transfer.error;
+        if (transfer.lost)
             return;
-        if (adc_reset_overlap(start_time)) begin
-            if (!error_response)
+
+        adc_reset_rule(transfer, must_refuse, may_refuse, before_pulse, reference, problem);
+        if (problem != "")
+            fail($sformatf("read %04h: %s", address, problem));
+        if (must_refuse) begin
+            if (!transfer.error)
                 fail($sformatf("read %04h across adc_rst_n not refused", address));
-        end else if (adc_reset_recent(start_time) && error_response) begin
-            // refusal is allowed in the first APB cycles after adc_rst_n
-        end else if (model.read_refused(address)) begin
-            if (!error_response)
+            return;
+        end
+        if (may_refuse && transfer.error)
+            return;
+
+        if (reference.read_refused(address)) begin
+            if (!transfer.error)
                 fail($sformatf("read of %04h not refused", address));
-        end else if (error_response) begin
+        end else if (transfer.error) begin
             fail($sformatf("read of %04h refused", address));
         end else begin
-            problem = model.check_read(address, data, start_cycle);
+            problem = reference.check_read(address, transfer.rdata, transfer.start_cycle);
             apb_checked++;
             if (problem != "")
                 fail(problem);
@@ -769,28 +895,40 @@ module fireworm_bpm_tb;
         wait_turns(10);
     endtask
 
-    // Pulses adc_rst_n for 4 ns just after the given rising edge of
-    // apb_pclk, counted from the setup of a write, so that the request is
-    // still high when the adc_clk side leaves reset.
-    task automatic write_across_reset_glitch(input logic [15:0] address, input logic [31:0] data, int apb_edge);
+    // Pulses adc_rst_n for 4 ns at the given offset after a rising edge of
+    // apb_pclk. Edge 0 opens the setup cycle of the access and edge -1 the
+    // cycle before it. From edge 1 on, the request is high when the adc_clk
+    // side leaves reset. The register is read back once the APB side has
+    // surely seen the end of the pulse.
+    int glitch_refused[2];
+    int glitch_completed[2];
+
+    task automatic access_across_reset_glitch(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                              input int apb_edge, input real offset_ns);
         wait_marker_distance(70);
         @(negedge apb_pclk);
         fork
-            apb_write(address, data, 1'b1);
             begin
-                repeat (apb_edge + 1)
-                    @(posedge apb_pclk);
-                #1.0;
-                adc_reset_assert_time = $realtime;
-                adc_reset_glitch      = 1'b1;
-                adc_rst_n             = 1'b0;
+                repeat (2)
+                    @(negedge apb_pclk);
+                if (write)
+                    apb_write(address, data, 1'b1);
+                else
+                    read_check(address, 1'b1);
+            end
+            begin
+                #(APB_PERIOD_NS * real'(apb_edge + 1) + APB_HALF_NS + offset_ns);
+                adc_reset_glitch = 1'b1;
+                adc_rst_n        = 1'b0;
                 #4.0;
-                adc_rst_n              = 1'b1;
-                adc_reset_release_time = $realtime;
+                adc_rst_n        = 1'b1;
             end
         join
-        require(last_error, "write across a reset pulse shorter than a cycle answered with PSLVERR");
-        wait_apb_cycles(4);
+        if (last_error)
+            glitch_refused[write]++;
+        else
+            glitch_completed[write]++;
+        wait_apb_cycles(6);
         read_check(address);
     endtask
 
@@ -851,8 +989,8 @@ module fireworm_bpm_tb;
         adc_reset_request      = 1'b1;
         adc_reset_glitch       = 1'b0;
         adc_in_reset           = 1'b1;
-        adc_reset_assert_time  = 0.0;
-        adc_reset_release_time = 0.0;
+        model_before_reset     = model;
+        model_saved_time       = 0.0;
         adc_rst_n       = 1'b1;
         apb_presetn     = 1'b1;
         rev_marker      = 1'b0;
@@ -1076,7 +1214,9 @@ module fireworm_bpm_tb;
     task automatic test_adc_reset();
         logic [31:0] data;
         bit          first_error;
-        watchdog_cycles = 40000;
+        real         glitch_offset[3];
+        watchdog_cycles = 60000;
+        glitch_offset   = '{1.0, 10.0, 19.0};
         configure(8, 4, 8, 2);
         apb_write(ADDR_CONTROL, 32'h2);
         apb_write(ADDR_MODE, 32'd2);
@@ -1102,6 +1242,7 @@ module fireworm_bpm_tb;
         apb_write(ADDR_CAP_POST, 32'd77, 1'b1);
         first_error = last_error;
         $display("access in the first APB cycle after adc_rst_n: %s", first_error ? "PSLVERR" : "completed");
+        wait_apb_cycles(4);
         read_check(ADDR_CAP_POST);
         require(first_error ? last_read == 0 : last_read == 77, "write after adc_rst_n either refused or done");
         read_registers();
@@ -1130,12 +1271,25 @@ module fireworm_bpm_tb;
                 adc_reset_request = 1'b0;
             end
         join
-        require(last_error, "write across a short adc_rst_n answered with PSLVERR");
-        wait_apb_cycles(4);
+        $display("write across a short adc_rst_n: %s", last_error ? "PSLVERR" : "completed");
+        wait_apb_cycles(6);
         read_check(ADDR_SCALE);
         read_check(ADDR_MODE);
-        for (int edge_index = 0; edge_index < 4; edge_index++)
-            write_across_reset_glitch(ADDR_CAP_POST, 32'(100 + edge_index), edge_index);
+
+        // Accesses across a glitch from just before the setup cycle to past
+        // the end. Offsets just after and just before a rising edge meet
+        // both sides of each limit.
+        for (int edge_index = -1; edge_index < 8; edge_index++)
+            foreach (glitch_offset[o]) begin
+                access_across_reset_glitch(1'b1, ADDR_CAP_POST, 32'(100 + edge_index), edge_index, glitch_offset[o]);
+                apb_write(ADDR_CAP_POST, 32'(200 + edge_index));
+                access_across_reset_glitch(1'b0, ADDR_CAP_POST, 32'd0, edge_index, glitch_offset[o]);
+            end
+        $display("FIGURE glitch_writes_refused %0d", glitch_refused[1]);
+        $display("FIGURE glitch_writes_completed %0d", glitch_completed[1]);
+        $display("FIGURE glitch_reads_refused %0d", glitch_refused[0]);
+        $display("FIGURE glitch_reads_completed %0d", glitch_completed[0]);
+        require(glitch_refused[1] > 0 && glitch_refused[0] > 0, "early glitches refused");
         configure(8, 4, 0, 0);
         apb_write(ADDR_MODE, 32'd2);
         wait_dwells(8);
