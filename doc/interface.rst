@@ -391,18 +391,19 @@ resets are released at different times, the outcome is as follows.
    ================================================  =====================================================
    case                                              outcome
    ================================================  =====================================================
-   APB access while ``adc_rst_n`` is low or within   PSLVERR after one wait state, and nothing is
-   four APB cycles after it rises                    performed. An access counts from its setup cycle.
-                                                     One that begins while ``adc_rst_n`` is low ends with
-                                                     PSLVERR after one wait state. One that begins within
-                                                     four APB cycles after the rise ends with PSLVERR or
-                                                     completes normally, which is free.
+   APB access while ``adc_rst_n`` is low or within   PSLVERR, and nothing is performed. An access counts
+   six APB cycles after it rises                     from its setup cycle. One that begins while
+                                                     ``adc_rst_n`` has been low for three APB cycles or
+                                                     more ends with PSLVERR after one wait state. One
+                                                     that begins within six APB cycles after the rise
+                                                     ends with PSLVERR or completes normally, which is
+                                                     free.
    ``adc_rst_n`` pulses during a transfer (for       PSLVERR within four APB cycles after the pulse
    example a write)                                  begins. Every register holds its reset value
                                                      afterwards. A request that was high across the
-                                                     pulse is never performed later, however short the
-                                                     pulse. A pulse that begins in the last three APB
-                                                     cycles of the transfer (the cycle with
+                                                     pulse, or raised before the APB side saw the pulse,
+                                                     is never performed. A pulse that begins in the last
+                                                     three APB cycles of the transfer (the cycle with
                                                      ``apb_pready`` high and the two before it) can
                                                      instead let it complete normally, with the result
                                                      from before the pulse: a write is then performed
@@ -428,21 +429,19 @@ resets are released at different times, the outcome is as follows.
    access phase)                                     request, so the ``adc_clk`` side performs the
                                                      access that the master issued or nothing.
    Transfer after ``apb_presetn`` rises              It waits until the ``adc_clk`` side is idle, then
-                                                     completes normally. If ``adc_rst_n`` is low when it
-                                                     begins, it ends with PSLVERR after one or more wait
-                                                     states, or it completes normally if ``adc_rst_n``
-                                                     rises while it waits, which is free.
+                                                     completes normally. If that side is in reset or not
+                                                     yet ready again when it begins, it ends with PSLVERR
+                                                     after one or more wait states, or it completes
+                                                     normally if that side becomes ready while it waits,
+                                                     which is free.
    ``adc_rst_n`` and ``apb_presetn`` released in     The order is free. Once both sides are out of reset,
-   either order                                      a transfer ends with PSLVERR until four APB cycles
-                                                     after ``adc_rst_n`` rose, and every later transfer
+   either order                                      a transfer ends with PSLVERR until the ``adc_clk``
+                                                     side is ready again, within twelve APB cycles after
+                                                     the later release, and every later transfer
                                                      completes normally.
-   ``adc_rst_n`` rises while ``adc_clk`` is          The APB side stops refusing transfers four APB
-   stopped                                           cycles later, but the ``adc_clk`` side stays in
-                                                     reset until its clock runs. A transfer started in
-                                                     between is never answered, even after ``adc_clk``
-                                                     starts, until the next ``adc_rst_n`` or
-                                                     ``apb_presetn``. ``adc_clk`` must therefore run
-                                                     when ``adc_rst_n`` rises.
+   ``adc_rst_n`` rises while ``adc_clk`` is          The APB side ends every transfer with PSLVERR until
+   stopped                                           ``adc_clk`` runs and the ``adc_clk`` side has left
+                                                     reset and is ready again.
    ================================================  =====================================================
 
 Beam processing, the captures and the streams are not affected by

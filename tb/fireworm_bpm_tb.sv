@@ -547,52 +547,50 @@ module fireworm_bpm_tb;
     end
 
     // ------------------------------------------------------------------------
-    // adc_rst_n edges
+    // Reset edges
     // ------------------------------------------------------------------------
 
     realtime adc_fall_time[$];
     realtime adc_rise_time[$];
+    realtime apb_fall_time[$];
+    realtime apb_rise_time[$];
+    realtime apb_edge_time;
 
-    always @(negedge adc_rst_n) begin
-        adc_fall_time.push_back($realtime);
-        if (adc_fall_time.size() > 16)
-            void'(adc_fall_time.pop_front());
-    end
-
-    always @(posedge adc_rst_n) begin
-        adc_rise_time.push_back($realtime);
-        if (adc_rise_time.size() > 16)
-            void'(adc_rise_time.pop_front());
-    end
-
-    function automatic bit adc_low_at(realtime t);
-        realtime fall;
-        realtime rise;
-        fall = -1.0;
-        rise = -1.0;
-        foreach (adc_fall_time[i])
-            if (adc_fall_time[i] <= t)
-                fall = adc_fall_time[i];
-        foreach (adc_rise_time[i])
-            if (adc_rise_time[i] <= t)
-                rise = adc_rise_time[i];
-        return fall > rise;
+    function automatic void note_edge(ref realtime times[$]);
+        times.push_back($realtime);
+        if (times.size() > 16)
+            void'(times.pop_front());
     endfunction
 
-    function automatic realtime adc_first_fall(realtime from);
-        foreach (adc_fall_time[i])
-            if (adc_fall_time[i] >= from)
-                return adc_fall_time[i];
+    always @(negedge adc_rst_n)
+        note_edge(adc_fall_time);
+
+    always @(posedge adc_rst_n)
+        note_edge(adc_rise_time);
+
+    always @(negedge apb_presetn)
+        note_edge(apb_fall_time);
+
+    always @(posedge apb_presetn)
+        note_edge(apb_rise_time);
+
+    always @(posedge apb_pclk)
+        apb_edge_time = $realtime;
+
+    function automatic realtime last_edge(ref realtime times[$], input realtime limit);
+        realtime found;
+        found = -1.0;
+        foreach (times[i])
+            if (times[i] <= limit)
+                found = times[i];
+        return found;
+    endfunction
+
+    function automatic realtime first_edge(ref realtime times[$], input realtime from);
+        foreach (times[i])
+            if (times[i] >= from)
+                return times[i];
         return -1.0;
-    endfunction
-
-    function automatic realtime adc_last_rise(realtime limit);
-        realtime rise;
-        rise = -1.0;
-        foreach (adc_rise_time[i])
-            if (adc_rise_time[i] <= limit)
-                rise = adc_rise_time[i];
-        return rise;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -649,54 +647,139 @@ module fireworm_bpm_tb;
         apb_pwrite  = 1'b0;
     endtask
 
-    // What the interface allows for a transfer near adc_rst_n. The last
+    // What the interface allows for a transfer near either reset. The last
     // three APB cycles of a transfer open two rising edges before the one
     // that raised apb_pready. A transfer that completes normally around a
     // later pulse is judged against the model from before the pulse, and
     // a write is not kept because the reset clears it.
-    function automatic void adc_reset_rule(input apb_transfer_t transfer, output bit must_refuse,
-                                           output bit may_refuse, output bit before_pulse,
-                                           output bpm_model reference, output string problem);
-        realtime fall;
-        realtime rise;
-        realtime ready_edge;
-        must_refuse  = 1'b0;
-        may_refuse   = 1'b0;
-        before_pulse = 1'b0;
-        reference    = model;
-        problem      = "";
-        ready_edge   = transfer.ready_time - APB_HALF_NS;
-        fall         = adc_first_fall(transfer.setup_time);
-        rise         = adc_last_rise(transfer.setup_time);
+    typedef enum {
+        WINDOW_NONE,
+        WINDOW_PULSE,
+        WINDOW_RISE,
+        WINDOW_RELEASE
+    } reset_window_e;
+
+    typedef struct {
+        bit            must_refuse;
+        bit            may_refuse;
+        bit            before_pulse;
+        reset_window_e window;
+        real           span;
+        bit            apb_last;
+        string         problem;
+    } reset_verdict_t;
+
+    function automatic reset_verdict_t reset_rule(input apb_transfer_t transfer, output bpm_model reference);
+        reset_verdict_t verdict;
+        realtime        setup;
+        realtime        ready_edge;
+        realtime        low_since;
+        realtime        fall;
+        realtime        rise;
+        realtime        apb_fall;
+        realtime        apb_rise;
+        realtime        release_time;
+
+        verdict.must_refuse  = 1'b0;
+        verdict.may_refuse   = 1'b0;
+        verdict.before_pulse = 1'b0;
+        verdict.window       = WINDOW_NONE;
+        verdict.span         = 0.0;
+        verdict.apb_last     = 1'b0;
+        verdict.problem      = "";
+        reference            = model;
+        setup                = transfer.setup_time;
+        ready_edge           = transfer.ready_time - APB_HALF_NS;
+        low_since            = last_edge(adc_fall_time, setup);
+        fall                 = first_edge(adc_fall_time, setup);
+        rise                 = last_edge(adc_rise_time, setup);
+        apb_rise             = last_edge(apb_rise_time, ready_edge);
+        apb_fall             = last_edge(apb_fall_time, apb_rise);
 
         // begun in reset
-        if (adc_low_at(transfer.setup_time)) begin
-            must_refuse = 1'b1;
-            if (transfer.error && transfer.wait_states != 1)
-                problem = $sformatf("begun while adc_rst_n low, PSLVERR after %0d wait states",
-                                    transfer.wait_states);
+        if (low_since > rise) begin
+            if (apb_rise >= 0.0 && setup - apb_rise <= 12.0 * APB_PERIOD_NS) begin
+                // The APB side may not have seen the other side's reset yet
+                // after its own, so the wait states are free, and a transfer
+                // may complete once adc_rst_n has risen while it waits.
+                if (last_edge(adc_rise_time, ready_edge) > setup)
+                    verdict.may_refuse = 1'b1;
+                else
+                    verdict.must_refuse = 1'b1;
+            end else begin
+                verdict.must_refuse = 1'b1;
+                if (setup - low_since >= 3.0 * APB_PERIOD_NS && transfer.error && transfer.wait_states != 1)
+                    verdict.problem = $sformatf("begun %0.1f ns into adc_rst_n, PSLVERR after %0d wait states",
+                                                setup - low_since, transfer.wait_states);
+            end
 
         // pulse during or just after the transfer
         end else if (fall >= 0.0) begin
-            before_pulse = 1'b1;
+            verdict.before_pulse = 1'b1;
             if (model_saved_time >= fall)
                 reference = model_before_reset;
+            if (fall <= ready_edge) begin
+                verdict.window = WINDOW_PULSE;
+                verdict.span   = (ready_edge - fall) / APB_PERIOD_NS;
+            end
             if (fall < ready_edge - 2.0 * APB_PERIOD_NS) begin
-                must_refuse = 1'b1;
+                verdict.must_refuse = 1'b1;
                 if (transfer.error && ready_edge - fall > 4.0 * APB_PERIOD_NS)
-                    problem = $sformatf("PSLVERR %0.1f ns after adc_rst_n fell", ready_edge - fall);
+                    verdict.problem = $sformatf("PSLVERR %0.1f ns after adc_rst_n fell", ready_edge - fall);
             end else if (fall <= ready_edge + APB_PERIOD_NS) begin
-                may_refuse = 1'b1;
+                verdict.may_refuse = 1'b1;
             end
 
-        // begun within four APB cycles after the rise
-        end else if (rise >= 0.0 && transfer.setup_time - rise <= 4.0 * APB_PERIOD_NS) begin
-            may_refuse = 1'b1;
+        // apb_presetn also low while the adc_clk side was not ready
+        end else if (rise >= 0.0 && apb_rise >= low_since && apb_fall <= rise + 6.0 * APB_PERIOD_NS) begin
+            release_time = apb_rise > rise ? apb_rise : rise;
+            if (setup - release_time <= 12.0 * APB_PERIOD_NS) begin
+                verdict.may_refuse = 1'b1;
+                verdict.window     = WINDOW_RELEASE;
+                verdict.span       = (setup - release_time) / APB_PERIOD_NS;
+                verdict.apb_last   = apb_rise > rise;
+            end
+
+        // begun within six APB cycles after the rise
+        end else if (rise >= 0.0 && setup - rise <= 6.0 * APB_PERIOD_NS) begin
+            verdict.may_refuse = 1'b1;
+            verdict.window     = WINDOW_RISE;
+            verdict.span       = (setup - rise) / APB_PERIOD_NS;
         end
+        return verdict;
     endfunction
 
-    logic [31:0] last_read;
-    bit          last_error;
+    // Worst refusals, in APB cycles
+    real rise_refused_worst;
+    real release_refused_worst[2];
+    real pulse_refused_worst;
+
+    // A refusal after a rise is free, so none at all is a valid outcome
+    function automatic void show_refusal_figure(string name, real worst);
+        if (worst < 0.0)
+            $display("FIGURE %s none", name);
+        else
+            $display("FIGURE %s %0.2f", name, worst);
+    endfunction
+
+    function automatic void note_refusal(reset_verdict_t verdict);
+        case (verdict.window)
+            WINDOW_PULSE:
+                if (verdict.span > pulse_refused_worst)
+                    pulse_refused_worst = verdict.span;
+            WINDOW_RISE:
+                if (verdict.span > rise_refused_worst)
+                    rise_refused_worst = verdict.span;
+            WINDOW_RELEASE:
+                if (verdict.span > release_refused_worst[verdict.apb_last])
+                    release_refused_worst[verdict.apb_last] = verdict.span;
+            default: ;
+        endcase
+    endfunction
+
+    logic [31:0]   last_read;
+    bit            last_error;
+    apb_transfer_t last_transfer;
 
     // One process performs every transfer, so the scenarios only post a
     // request and wait for its end.
@@ -735,15 +818,13 @@ module fireworm_bpm_tb;
     end
 
     task automatic write_transfer(input logic [15:0] address, input logic [31:0] data, input bit immediate);
-        write_class_e  kind;
-        bit            refused;
-        apb_transfer_t transfer;
-        bit            must_refuse;
-        bit            may_refuse;
-        bit            before_pulse;
-        bpm_model      reference;
-        string         problem;
-        longint        waited;
+        write_class_e   kind;
+        bit             refused;
+        apb_transfer_t  transfer;
+        reset_verdict_t verdict;
+        bpm_model       reference;
+        string          problem;
+        longint         waited;
 
         if (!immediate)
             @(negedge apb_pclk);
@@ -760,24 +841,27 @@ module fireworm_bpm_tb;
         end
         refused = model.write_refused(address, data);
         apb_access(1'b1, address, data, transfer);
-        last_error = transfer.error;
+        last_transfer = transfer;
+        last_error    = transfer.error;
         if (verbose)
             $display("apb write %04h %08h cycles %0d to %0d%s", address, data, transfer.start_cycle, cycle,
                      transfer.error ? " refused" : "");
         if (transfer.lost)
             return;
 
-        adc_reset_rule(transfer, must_refuse, may_refuse, before_pulse, reference, problem);
-        if (problem != "")
-            fail($sformatf("write %04h: %s", address, problem));
-        if (must_refuse) begin
+        verdict = reset_rule(transfer, reference);
+        if (verdict.problem != "")
+            fail($sformatf("write %04h: %s", address, verdict.problem));
+        if (transfer.error)
+            note_refusal(verdict);
+        if (verdict.must_refuse) begin
             if (!transfer.error)
                 fail($sformatf("write %04h across adc_rst_n not refused", address));
             return;
         end
-        if (may_refuse && transfer.error)
+        if (verdict.may_refuse && transfer.error)
             return;
-        if (before_pulse)
+        if (verdict.before_pulse)
             refused = reference.write_refused(address, data);
 
         if (refused) begin
@@ -785,7 +869,7 @@ module fireworm_bpm_tb;
                 fail($sformatf("write %08h to %04h not refused", data, address));
         end else if (transfer.error) begin
             fail($sformatf("write %08h to %04h refused", data, address));
-        end else if (!before_pulse) begin
+        end else if (!verdict.before_pulse) begin
             problem = model.write_window_check(kind, transfer.start_cycle);
             if (problem != "")
                 fail($sformatf("write to %04h not clear of its events: %s", address, problem));
@@ -794,30 +878,31 @@ module fireworm_bpm_tb;
     endtask
 
     task automatic read_transfer(input logic [15:0] address, input bit immediate);
-        apb_transfer_t transfer;
-        bit            must_refuse;
-        bit            may_refuse;
-        bit            before_pulse;
-        bpm_model      reference;
-        string         problem;
+        apb_transfer_t  transfer;
+        reset_verdict_t verdict;
+        bpm_model       reference;
+        string          problem;
 
         if (!immediate)
             @(negedge apb_pclk);
         apb_access(1'b0, address, 32'd0, transfer);
-        last_read  = transfer.rdata;
-        last_error = transfer.error;
+        last_transfer = transfer;
+        last_read     = transfer.rdata;
+        last_error    = transfer.error;
         if (transfer.lost)
             return;
 
-        adc_reset_rule(transfer, must_refuse, may_refuse, before_pulse, reference, problem);
-        if (problem != "")
-            fail($sformatf("read %04h: %s", address, problem));
-        if (must_refuse) begin
+        verdict = reset_rule(transfer, reference);
+        if (verdict.problem != "")
+            fail($sformatf("read %04h: %s", address, verdict.problem));
+        if (transfer.error)
+            note_refusal(verdict);
+        if (verdict.must_refuse) begin
             if (!transfer.error)
                 fail($sformatf("read %04h across adc_rst_n not refused", address));
             return;
         end
-        if (may_refuse && transfer.error)
+        if (verdict.may_refuse && transfer.error)
             return;
 
         if (reference.read_refused(address)) begin
@@ -899,7 +984,7 @@ module fireworm_bpm_tb;
     // apb_pclk. Edge 0 opens the setup cycle of the access and edge -1 the
     // cycle before it. From edge 1 on, the request is high when the adc_clk
     // side leaves reset. The register is read back once the APB side has
-    // surely seen the end of the pulse.
+    // surely left the free window after the pulse.
     int glitch_refused[2];
     int glitch_completed[2];
 
@@ -928,8 +1013,68 @@ module fireworm_bpm_tb;
             glitch_refused[write]++;
         else
             glitch_completed[write]++;
-        wait_apb_cycles(6);
+        $display("glitch at edge %2d + %4.1f ns, %s: %s after %0d wait states", apb_edge, offset_ns,
+                 write ? "write" : "read ", last_error ? "PSLVERR" : "OKAY   ", last_transfer.wait_states);
+        wait_apb_cycles(8);
         read_check(address);
+    endtask
+
+    // Clears the adc_rst_n request on a rising edge of adc_clk, so that the
+    // pin rises at the next falling edge, in the given eighth of an APB
+    // cycle after a rising edge of apb_pclk.
+    task automatic release_adc_reset(input int phase_bin);
+        real phase;
+        do begin
+            @(posedge adc_clk);
+            phase = $realtime + adc_half_ns - apb_edge_time;
+            phase = phase - APB_PERIOD_NS * $floor(phase / APB_PERIOD_NS);
+        end while (int'($floor(phase * 8.0 / APB_PERIOD_NS)) != phase_bin);
+        adc_reset_request = 1'b0;
+        @(posedge adc_rst_n);
+    endtask
+
+    // A write is read back once the free window has passed. A read of
+    // DWELL checks its reset value.
+    task automatic access_after_release(input bit write, input int delay, input int settle);
+        repeat (delay + 1)
+            @(negedge apb_pclk);
+        if (write) begin
+            apb_write(ADDR_CAP_POST, 32'(300 + delay), 1'b1);
+            wait_apb_cycles(settle);
+            read_check(ADDR_CAP_POST);
+        end else begin
+            read_check(ADDR_DWELL, 1'b1);
+        end
+    endtask
+
+    task automatic access_after_adc_reset(input bit write, input int phase_bin, input int delay);
+        wait_marker_distance(90);
+        adc_reset_request = 1'b1;
+        wait_cycles(16);
+        release_adc_reset(phase_bin);
+        access_after_release(write, delay, 8);
+    endtask
+
+    // Both resets fall together. The second release follows the first by
+    // at least the given number of APB cycles.
+    task automatic access_after_both_resets(input bit write, input bit apb_last, input int gap, input int phase_bin,
+                                            input int delay);
+        wait_marker_distance(90);
+        @(negedge apb_pclk);
+        adc_reset_request = 1'b1;
+        apb_presetn       = 1'b0;
+        wait_cycles(16);
+        if (apb_last) begin
+            release_adc_reset(phase_bin);
+            wait_apb_cycles(gap);
+            apb_presetn = 1'b1;
+        end else begin
+            @(negedge apb_pclk);
+            apb_presetn = 1'b1;
+            wait_apb_cycles(gap);
+            release_adc_reset(phase_bin);
+        end
+        access_after_release(write, delay, 14);
     endtask
 
     task automatic write_in_mid_dwell(input logic [15:0] address, input logic [31:0] data);
@@ -991,6 +1136,9 @@ module fireworm_bpm_tb;
         adc_in_reset           = 1'b1;
         model_before_reset     = model;
         model_saved_time       = 0.0;
+        rise_refused_worst     = -1.0;
+        release_refused_worst  = '{-1.0, -1.0};
+        pulse_refused_worst    = -1.0;
         adc_rst_n       = 1'b1;
         apb_presetn     = 1'b1;
         rev_marker      = 1'b0;
@@ -1215,8 +1363,11 @@ module fireworm_bpm_tb;
         logic [31:0] data;
         bit          first_error;
         real         glitch_offset[3];
-        watchdog_cycles = 60000;
+        int          release_gap[2];
+        real         release_worst;
+        watchdog_cycles = 120000;
         glitch_offset   = '{1.0, 10.0, 19.0};
+        release_gap     = '{1, 4};
         configure(8, 4, 8, 2);
         apb_write(ADDR_CONTROL, 32'h2);
         apb_write(ADDR_MODE, 32'd2);
@@ -1224,7 +1375,7 @@ module fireworm_bpm_tb;
         read_acc(0, 1);
         read_acc(2, 3);
 
-        // long reset in mid-traffic with a read started inside it, access in
+        // long reset in mid-traffic with reads started inside it, access in
         // the first APB cycle after it
         wait_marker_distance(80);
         adc_reset_request = 1'b1;
@@ -1232,6 +1383,8 @@ module fireworm_bpm_tb;
             wait_cycles(32);
             begin
                 wait_cycles(2);
+                read_check(ADDR_DWELL);
+                require(last_error, "read just after adc_rst_n fell answered with PSLVERR");
                 read_check(ADDR_DWELL);
                 require(last_error, "read during adc_rst_n answered with PSLVERR");
             end
@@ -1242,7 +1395,7 @@ module fireworm_bpm_tb;
         apb_write(ADDR_CAP_POST, 32'd77, 1'b1);
         first_error = last_error;
         $display("access in the first APB cycle after adc_rst_n: %s", first_error ? "PSLVERR" : "completed");
-        wait_apb_cycles(4);
+        wait_apb_cycles(8);
         read_check(ADDR_CAP_POST);
         require(first_error ? last_read == 0 : last_read == 77, "write after adc_rst_n either refused or done");
         read_registers();
@@ -1272,7 +1425,7 @@ module fireworm_bpm_tb;
             end
         join
         $display("write across a short adc_rst_n: %s", last_error ? "PSLVERR" : "completed");
-        wait_apb_cycles(6);
+        wait_apb_cycles(8);
         read_check(ADDR_SCALE);
         read_check(ADDR_MODE);
 
@@ -1290,6 +1443,51 @@ module fireworm_bpm_tb;
         $display("FIGURE glitch_reads_refused %0d", glitch_refused[0]);
         $display("FIGURE glitch_reads_completed %0d", glitch_completed[0]);
         require(glitch_refused[1] > 0 && glitch_refused[0] > 0, "early glitches refused");
+
+        // accesses after a long reset, in eight phases of its rise
+        for (int phase_bin = 0; phase_bin < 8; phase_bin++)
+            for (int delay = 0; delay < 8; delay++) begin
+                access_after_adc_reset(1'b1, phase_bin, delay);
+                access_after_adc_reset(1'b0, phase_bin, delay);
+            end
+        show_refusal_figure("adc_rise_refused_cycles", rise_refused_worst);
+        require(rise_refused_worst <= 6.0, "no refusal later than six APB cycles after the adc_rst_n rise");
+
+        // accesses after apb_presetn while adc_rst_n stays low
+        wait_marker_distance(90);
+        @(negedge apb_pclk);
+        adc_reset_request = 1'b1;
+        apb_presetn       = 1'b0;
+        wait_cycles(16);
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+        for (int access = 0; access < 3; access++) begin
+            read_check(ADDR_DWELL, access == 0);
+            $display("read %0d after apb_presetn with adc_rst_n low: %s after %0d wait states", access,
+                     last_error ? "PSLVERR" : "OKAY", last_transfer.wait_states);
+            require(last_error, "read after apb_presetn with adc_rst_n low answered with PSLVERR");
+        end
+        adc_reset_request = 1'b0;
+        wait_apb_cycles(14);
+        read_check(ADDR_DWELL);
+
+        // both resets released in either order
+        foreach (release_gap[g])
+            for (int apb_last = 0; apb_last < 2; apb_last++)
+                for (int delay = 0; delay < 13; delay++) begin
+                    access_after_both_resets(1'b1, apb_last, release_gap[g], delay % 8, delay);
+                    access_after_both_resets(1'b0, apb_last, release_gap[g], (delay + 4) % 8, delay);
+                end
+        release_worst = release_refused_worst[0] > release_refused_worst[1] ? release_refused_worst[0]
+                                                                            : release_refused_worst[1];
+        $display("latest refusal after the later release: %0.2f APB cycles with adc_rst_n last, %0.2f with apb_presetn last",
+                 release_refused_worst[0], release_refused_worst[1]);
+        show_refusal_figure("release_refused_cycles", release_worst);
+        require(release_worst <= 12.0, "no refusal later than twelve APB cycles after both resets");
+
+        show_refusal_figure("pulse_to_pready_cycles", pulse_refused_worst);
+        require(pulse_refused_worst <= 4.0, "PSLVERR within four APB cycles after a pulse begins");
+
         configure(8, 4, 0, 0);
         apb_write(ADDR_MODE, 32'd2);
         wait_dwells(8);
