@@ -1497,13 +1497,12 @@ module fireworm_bpm_tb;
 
     // Reads without the model, for registers whose value is judged here
     task automatic plain_read(input logic [15:0] address, output logic [31:0] data);
-        bit      error_response;
-        bit      lost;
-        longint  start_cycle;
-        realtime start_time;
+        apb_transfer_t transfer;
         @(negedge apb_pclk);
-        apb_access(1'b0, address, 32'd0, data, error_response, lost, start_cycle, start_time);
-        require(!error_response && !lost, $sformatf("read of %04h after apb_presetn completes", address));
+        apb_access(1'b0, address, 32'd0, transfer);
+        data = transfer.rdata;
+        require(!transfer.error && !transfer.lost,
+                $sformatf("read of %04h after apb_presetn completes", address));
     endtask
 
     // A SCALE write whose first wait state ends in apb_presetn. The reset
