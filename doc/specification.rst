@@ -575,6 +575,11 @@ because early markers or a further dwell start would end a count of
 turns before the words have left. The front gate stays open for 15
 cycles, until the last turn's word has left integrate and dump.
 
+When a function starts, the gates of its units open from the dwell
+boundary that takes the new mode, not at the first sample of the new
+dwell, so that every unit sees the clock edge that ends the cycle in
+which the mode is applied.
+
 5.2 Clock-gating tree
 ---------------------
 
