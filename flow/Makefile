@@ -120,9 +120,9 @@ cts_settings    = CTS_|LEAF_GATE_SPAN|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD
 cts_result      = 4_1_cts.odb
 
 grt_hooks_bpm_channel  = route_prepare corner_rc
-grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules corner_rc
+grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules corner_rc routing_layers_top
 grt_files       = $(foreach name,routing_layers $(grt_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
-grt_settings    = METAL3_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|[A-Z_]*_GLOBAL_ROUTE_TCL|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
+grt_settings    = METAL3_ADJUSTMENT|METAL5_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|[A-Z_]*_GLOBAL_ROUTE_TCL|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
 grt_result      = 5_1_grt.odb
 
 route_files     =
@@ -134,8 +134,9 @@ final_settings  = [A-Z_]*FINAL_REPORT_TCL|GDS_
 final_result    = 6_1_fill.odb
 
 # The ECO writes a flow variant of its own, so its result lies beside base.
-eco_files       = $(foreach name,eco eco_extract clock_split routing_layers corner_rc rail_repair,$(SCRIPTS)/$(name).tcl)
-eco_settings    = ECO_|FILL_CELLS|SLEW_MARGIN|CAP_MARGIN|METAL3_ADJUSTMENT|MAX_REPAIR_ANTENNAS_ITER_DRT
+eco_hooks_fireworm_bpm = routing_layers_top
+eco_files       = $(foreach name,eco eco_extract clock_split routing_layers corner_rc rail_repair $(eco_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
+eco_settings    = ECO_|FILL_CELLS|SLEW_MARGIN|CAP_MARGIN|METAL3_ADJUSTMENT|METAL5_ADJUSTMENT|MAX_REPAIR_ANTENNAS_ITER_DRT
 eco_result      = ../eco/6_1_fill.odb
 
 # $(1) level, $(2) stage

@@ -107,6 +107,15 @@ export CTS_GATE_BALANCE    = 0.05
 export METAL3_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
+# Metal5 is the strip's second horizontal layer and holds no pins. With
+# 15 % held back like Metal4, the top of the corrected bridge and gain
+# loop (R21) kept 26 overflow after 30 rounds, 1 to 2 tracks a tile on
+# Metal3 and Metal5 at x 2,837 to 2,909 um, y 180 to 468 um, among the
+# deswitch, the magnitude and g_port[2] and [3]'s port registers, with
+# Metal5 at 38.6 % overall.
+export FASTROUTE_TCL     = $(HOOKS)/routing_layers_top.tcl
+export METAL5_ADJUSTMENT = 0.05
+
 # The routed partition's obstructions, and antenna diodes at the partition
 # edges, which the abstract hides
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/partition_route.tcl
