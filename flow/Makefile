@@ -175,6 +175,29 @@ orfs_target_grt       = grt
 orfs_target_route     = route
 orfs_target_final     = finish
 
+# A third ECO round, where a level's config.mk asks for it (ECO_ROUNDS 3),
+# starts from the better of the first two and stands only if its own
+# extraction is better still. On R21's top the second round's slow-stage
+# step left a buf_4 at its driver's pin on the 1.27 mm net to
+# u_chan2/elec_valid (3.02 ns of slew at slow against 2.51 ns), which a
+# further round sizes up.
+ECO_ROUNDS_fireworm_bpm := $(lastword $(shell grep -E '^export ECO_ROUNDS ' $(CURDIR)/fireworm_bpm/config.mk))
+ECO_ROUNDS_bpm_channel  := $(lastword $(shell grep -E '^export ECO_ROUNDS ' $(CURDIR)/bpm_channel/config.mk))
+
+define eco_third
+cp $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/eco_two.odb
+$(call eco_run,$(1),eco,eco_3,ECO_SOURCE=6_1_fill ECO_PARASITICS=eco_after ECO_REPORT=eco_3 ECO_SETUP_BUFFERING=0) \
+  && $(call eco_run,$(1),eco_extract,eco_third,ECO_EXTRACT_DB=6_1_fill ECO_EXTRACT_NAME=eco_third) \
+  && cd $(call eco_results,$(1)) && better=$$(python3 $(SCRIPTS)/eco_pick.py eco_after eco_third) \
+  && if [ "$$better" = eco_third ]; then \
+    echo "eco: the third round is the result"; \
+    for kind in slow.spef fast.spef slack limits stages; do cp eco_third.$$kind eco_after.$$kind; done; \
+  else echo "eco: the third round is not better, the earlier result stands"; \
+    cp eco_two.odb 6_1_fill.odb; fi \
+  || { echo "eco: the third round failed, the earlier result stands"; \
+    cp $(call eco_results,$(1))/eco_two.odb $(call eco_results,$(1))/6_1_fill.odb; }
+endef
+
 define level_targets
 $(foreach stage,$(STAGES),
 $(1)-$(stage): rtl-copy
@@ -245,6 +268,7 @@ $(call eco_results,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb
 	    for kind in slow.spef fast.spef slack limits stages; do cp eco_round.$$$$kind eco_after.$$$$kind; done; \
 	  elif [ -e eco_2.failed ]; then echo "eco: the first round is the result, since the second failed"; \
 	  else echo "eco: the second round is the result"; fi
+	$$(if $$(filter 3,$$(ECO_ROUNDS_$(1))),$$(call eco_third,$(1)))
 
 # The variant's constraints are the base's, under the final name that the
 # views and the checks read.

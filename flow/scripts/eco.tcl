@@ -493,9 +493,18 @@ if {$::env(ECO_PORT_HOLD_MARGIN) > 0} {
 # buf_1 port buffers driving up to 335 fF of routed wire against their
 # 300 fF limit (R10 top sign-off, output4900 at tbt_data[9]). A driver
 # whose read load still breaks its limit takes the next drive strength of
-# its cell.
+# its cell. Nets to output ports are read with ECO_PORT_LOAD_MARGIN pF of
+# extra wire at the port: sign-off read R21's fa_data[21] net at 600.5 fF
+# on a buf_2 (limit 600 fF), and this extraction read it within the limit.
 set upsized 0
+set port_margin [expr {[info exists ::env(ECO_PORT_LOAD_MARGIN)] ? $::env(ECO_PORT_LOAD_MARGIN) : 0}]
+if {$port_margin > 0} {
+  set_load -wire_load $port_margin [all_outputs]
+}
 with_output_to_variable violators {report_check_types -max_capacitance -violators}
+if {$port_margin > 0} {
+  set_load -wire_load 0 [all_outputs]
+}
 foreach line [split $violators "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
