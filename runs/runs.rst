@@ -69,6 +69,10 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R19  fireworm_bpm    make signoff   +0.036      0.000       +0.033      0         0      741,950       4d69fb3
    R20  fireworm_bpm    ECO, R20a      +0.076      0.000       +0.032      0         0      743,946       bdec856
    R20  bpm_channel     R20b           +0.177      0.000       +0.046      0         0      442,296       aab482c
+   R21  bpm_channel     GDS, sign-off  +0.138      0.000       +0.049      0         0      441,449       5f738bb
+   R21  fireworm_bpm    global route   -0.220      -22.5       -0.039      26        —      —             e59c5e3
+   R21  fireworm_bpm    ECO, R21a      +0.046      0.000       +0.039      0         0      —             7dc29fd
+   R21  fireworm_bpm    ECO, R21b      +0.104      0.000       +0.032      0         0      752,677       f23144f
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -159,3 +163,11 @@ The R20b row is the partition rebuilt with its port buffers at the pins
 (branch ``release-r20``), with sign-off's figures: ``SIGNOFF PASS
 bpm_channel: 29 passed``; its top had not finished at the record's
 commit.
+
+The R21 rows (``runs/r21_rtl_review.rst``) are both levels built from
+the RTL review's fixes in one build folder: the partition, with
+sign-off's figures (``SIGNOFF PASS bpm_channel``); the top's first
+global route, which kept 26 overflow (its WNS is the repair's after the
+rerun with Metal5 at 5 %); the ECO after two rounds (R21a, the flow's
+extraction); and after three (R21b, sign-off's figures, which fail
+``electrical`` on one port buffer 0.5 fF over its limit).

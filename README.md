@@ -9,7 +9,7 @@ loop equalizes the four channels' gain and phase. The channel partition
 `bpm_channel` is hardened once and placed four times in the top
 `fireworm_bpm`, with ten 512x64 SRAMs in all.
 
-![routed top level, R18b](runs/img/fireworm_bpm_r18_route.png)
+![routed top level, R21b](runs/img/fireworm_bpm_r21_route.png)
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ figure (R19, `runs/r19_port_hold.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a and R19; R20b, port buffers at the pins: +0.177 ns, +0.046 ns); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a |
+| setup and hold after routing, both corners | no negative slack | R21b, the RTL review's fixes: partition +0.138 ns, +0.049 ns; top +0.104 ns setup, worst `u_gain_loop/range_or[37]`, +0.032 ns hold (sign-off, `runs/r21_rtl_review.rst`); earlier: partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a and R19; R20b, port buffers at the pins: +0.177 ns, +0.046 ns); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a, R21b |
 | DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (sign-off, R18b); the strict antenna deck of `signoff/pending` marks 11 gates over 220, worst 2,008.4, the same before R18b's ECO (R18b; R16a and R17a 4 gates, worst 552.7), **open** | R12, R16, R18b |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 0.978 % at the workload (sign-off, R18b; R15b 1.033 % VDD and 0.967 % VSS); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
@@ -59,52 +59,42 @@ figure (R19, `runs/r19_port_hold.rst`).
 
 ## State
 
-The latest clean `make signoff` is that of `4d69fb3` (R19,
-`runs/r19_port_hold.rst`): a fresh clone with an empty build folder,
-4 h 51 min on this machine, `SIGNOFF PASS bpm_channel: 29 passed` and
-`SIGNOFF PASS fireworm_bpm: 31 passed` from one run. Its project checks
-pass but for flat timing (skew across the hierarchy 2.117 ns, hold
--0.013 ns at the ADC pin registers) and the orbit-only power (85.8 %).
+The latest layout is R21 (`runs/r21_rtl_review.rst`), built from the
+RTL with the design review's rows 23 to 28 fixed (gain gates opened from
+the boundary of a starting mode, bus `ACC` reads held off while the gain
+loop takes its sums, request fields loaded at the raising edge, an
+unsigned deswitch index, and a reset of the `adc_clk` side carried to the
+APB side by synchronized ready and resync levels). Both levels were
+built in one build folder; it is not a clean `make signoff`, since the
+top's global route and ECO were run again after two flow changes (Metal5
+at 5 % in hand at the top, a third ECO round with a port-load margin).
 
-Since then the top's ECO puts a delay cell ahead of the clock pin of
-each port register more than 0.40 ns ahead of its clock's mean arrival
-and keeps 0.25 ns of hold on paths from input ports (R20,
-`runs/r20_port_clock.rst`). R19's port skew had passed by 0.2 ps at a
-scan chain's last flop, which drives `scan_out[19]`. The top's ECO stage
-of `bdec856`, run on a copy of R19's routed top (R20a), gives `SIGNOFF
-PASS fireworm_bpm: 31 passed` with port skew 0.359 ns and setup
-+0.076 ns, and flat hold +0.049 ns; the flat check then fails on the
-skew across the hierarchy alone. R20a is not a clean `make signoff`;
-every stage ahead of the top's ECO is the same in both commits.
+The partition gives `SIGNOFF PASS bpm_channel: 28 passed` (recorded run)
+with the figures of R19. The top gives `SIGNOFF FAIL fireworm_bpm: 29
+passed; failed: electrical`, on one port buffer (`output4854`, 600.5 fF
+against 600 fF), which stands in `signoff/pending`; setup +0.104 ns,
+hold +0.032 ns, port skew 0.460 ns, IR drop 1.000 %, 56.56 mW. The
+project's checks on it pass but for flat timing (skew across the
+hierarchy 2.010 ns; flat setup +0.104 ns and hold +0.039 ns pass) and
+the orbit-only power (85.1 %). The latest clean `make signoff` is that of
+`4d69fb3` (R19, `runs/r19_port_hold.rst`), on the RTL before these
+fixes. No earlier ECO script or patch lies outside the flow: the ECO is
+a stage of `make`.
 
-The partition's port buffers stand up to 1.45 mm from their pins, and
-the strict antenna deck marks top gates on those nets. The flow option
-`PORT_BUFFERS_AT_PINS` moves them to the pins. Rebuilt with it on
-(R20b, branch `release-r20`), the partition gives `SIGNOFF PASS
-bpm_channel: 29 passed` with setup +0.177 ns and hold +0.046 ns, 3 of
-342 port buffers more than 100 um from their pins, and timing views
-whose output pins carry 0.003 pF on average instead of 0.097 pF; its
-detailed routing took twice as long. The option stays off on the main
-line until R20b's top, still in its flow at this commit, has been signed
-off and read with the strict antenna deck.
+The flow option `PORT_BUFFERS_AT_PINS` (R20b, branch `release-r20`)
+stays off on the main line; its top was never finished.
 
 Release 1.0 is commit `d0db8fd` (`runs/rel_1_0.rst`). The runs between
-it and R19, each with its record, are in `runs/runs.rst`: the delay
-chains ahead of the top's root gates built from delay cells (R14, R15),
-the partition views written from each corner's parasitics (R16), the
-cascaded-gate balance (R17), the slow-stage step of the ECO (R18), and
-the flat check's fixes (R18, R19). A third orbit-only reduction (88.7 to
-88.1 % on synthesized netlists) stays on the branch
-`orbit-mixer-integrator` for its timing.
+it and R21, each with its record, are in `runs/runs.rst`.
 
 **The design is not signed off as a whole.** The rows of
 `signoff/pending` hold back the design: hierarchy_skew, flat_timing,
 orbit_power_ratio, sram_enable_bench, corr_busy_partition_port,
-strict_antenna_top and acc_read_gain_loop.
+strict_antenna_top and the top's electrical capacitance item.
 
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
-passes 12 of 12 runs on the current RTL.
+passes 12 of 12 runs on the current RTL, at both levels of sign-off.
 
 ## Layout of the repository
 
