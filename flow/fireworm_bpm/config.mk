@@ -155,10 +155,10 @@ export ECO_STAGE_SLEW = 0.5
 export ECO_PORT_CLOCK_LEAD  = 0.40
 export ECO_PORT_HOLD_MARGIN = 0.25
 
-# Sign-off read fa_data[21]'s net at 600.5 fF on a buf_2 (limit 600 fF)
-# where the flow's extraction read it within the limit, and the second
-# round's slow-stage step left a 1.27 mm net at 3.02 ns of slew (R21).
-# The ECO reads port nets with 10 fF more and runs a third round.
+# Sign-off read fa_data[21]'s net at 600.5 fF on a buf_2 (limit 600 fF),
+# and the second round's slow-stage step left a 1.27 mm net at 3.02 ns of
+# slew (R21). The ECO sizes up a port net's driver whose capacitance slack
+# is below 10 fF, and runs a third round.
 export ECO_PORT_LOAD_MARGIN = 0.010
 export ECO_ROUNDS           = 3
 

@@ -109,6 +109,7 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] eco_limits.tcl]
 clock_split
 
 # ---------------------------------------------------------------- port buffers
@@ -493,46 +494,46 @@ if {$::env(ECO_PORT_HOLD_MARGIN) > 0} {
 # buf_1 port buffers driving up to 335 fF of routed wire against their
 # 300 fF limit (R10 top sign-off, output4900 at tbt_data[9]). A driver
 # whose read load still breaks its limit takes the next drive strength of
-# its cell. Nets to output ports are read with ECO_PORT_LOAD_MARGIN pF of
-# extra wire at the port: sign-off read R21's fa_data[21] net at 600.5 fF
-# on a buf_2 (limit 600 fF), and this extraction read it within the limit.
+# its cell. A driver of an output port's net is sized up already when its
+# slack is below ECO_PORT_LOAD_MARGIN pF, since a port net's rerouted wire
+# may come out longer: sign-off read R21's fa_data[21] net at 600.5 fF on
+# a buf_2 (limit 600 fF). The pins are read from the worst-pin list
+# (eco_limits.tcl).
+proc eco_bigger_master {cell} {
+  if {![regexp {^(.*_)([0-9]+)$} $cell -> stem size]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $size} {
+      set bigger [[ord::get_db] findMaster $stem$next]
+      if {$bigger ne "NULL"} {
+        return $bigger
+      }
+    }
+  }
+  return ""
+}
 set upsized 0
 set port_margin [expr {[info exists ::env(ECO_PORT_LOAD_MARGIN)] ? $::env(ECO_PORT_LOAD_MARGIN) : 0}]
-if {$port_margin > 0} {
-  set_load -wire_load $port_margin [all_outputs]
-}
-with_output_to_variable violators {report_check_types -max_capacitance -violators}
-if {$port_margin > 0} {
-  set_load -wire_load 0 [all_outputs]
-}
-foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
+foreach entry [eco_limit_pins max_capacitance [expr {max($port_margin, 0.0)}]] {
+  lassign $entry pin_name limit load slack
   set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
   if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
     continue
   }
+  if {$slack >= 0 && [llength [[$iterm getNet] getBTerms]] == 0} {
+    continue
+  }
   set inst [$iterm getInst]
   set cell [[$inst getMaster] getName]
-  if {![regexp {^(.*_)([0-9]+)$} $cell -> stem size]} {
-    puts "eco: $pin_name over its capacitance limit, $cell has no larger size"
-    continue
-  }
-  set bigger ""
-  foreach next {2 4 8 16} {
-    if {$next > $size && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
-      set bigger $stem$next
-      break
-    }
-  }
+  set bigger [eco_bigger_master $cell]
   if {$bigger eq ""} {
-    puts "eco: $pin_name over its capacitance limit, $cell has no larger size"
+    puts "eco: $pin_name at $load pF against $limit pF, $cell has no larger size"
     continue
   }
-  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  $inst swapMaster $bigger
   incr upsized
-  puts "eco: $pin_name over its capacitance limit, $cell sized up to $bigger"
+  puts "eco: $pin_name at $load pF against $limit pF, $cell sized up to [$bigger getName]"
 }
 report_worst_slack -max -digits 3
 
@@ -549,20 +550,6 @@ report_worst_slack -max -digits 3
 # capacitance miss appears. Registers, clock gates and clock nets keep
 # their cells. A swap changes no wire, so the parasitics stay valid; the
 # resized cells are legalized and their nets rerouted with the rest.
-proc eco_bigger_master {cell} {
-  if {![regexp {^(.*_)([0-9]+)$} $cell -> stem size]} {
-    return ""
-  }
-  foreach next {2 4 8 16} {
-    if {$next > $size} {
-      set bigger [[ord::get_db] findMaster $stem$next]
-      if {$bigger ne "NULL"} {
-        return $bigger
-      }
-    }
-  }
-  return ""
-}
 proc eco_shortfall {pins margin} {
   set sum 0.0
   foreach pin $pins {
@@ -604,8 +591,8 @@ if {$::env(ECO_PATH_SIZING_ENDPOINTS) > 0} {
     set shortfall [eco_shortfall $end_pins $margin]
     set wns [sta::worst_slack -max]
     set whs [sta::worst_slack -min]
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
+    set slews [eco_limit_count max_slew 200]
+    set caps [eco_limit_count max_capacitance 200]
     foreach name $candidates {
       set inst [$block findInst $name]
       set old [$inst getMaster]
@@ -621,8 +608,8 @@ if {$::env(ECO_PATH_SIZING_ENDPOINTS) > 0} {
         set new_wns [sta::worst_slack -max]
         set new_whs [sta::worst_slack -min]
         if {$new_wns >= $wns - 1e-4 && $new_whs >= min($whs, $::env(ECO_HOLD_MARGIN)) - 1e-4} {
-          set new_slews [sta::max_slew_violation_count]
-          set new_caps [sta::max_capacitance_violation_count]
+          set new_slews [eco_limit_count max_slew 200]
+          set new_caps [eco_limit_count max_capacitance 200]
           set keep [expr {$new_slews <= $slews && $new_caps <= $caps}]
         }
       }

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_limits.tcl]
 set design $::env(ECO_EXTRACT_DB)
 load_design $design.odb $design.sdc
 set_propagated_clock [all_clocks]
@@ -42,8 +43,8 @@ close $channel
 # Pins over their slew and capacitance limits, for the choice between the
 # two rounds (eco_pick.py).
 set channel [open $prefix.limits w]
-puts $channel "max_slew [sta::max_slew_violation_count]"
-puts $channel "max_capacitance [sta::max_capacitance_violation_count]"
+puts $channel "max_slew [eco_limit_count max_slew]"
+puts $channel "max_capacitance [eco_limit_count max_capacitance]"
 close $channel
 puts "eco_extract: $::env(ECO_EXTRACT_NAME) of $design"
 puts [join $rows "\n"]
@@ -77,11 +78,8 @@ if {$::env(ECO_STAGE_SLEW) > 0} {
       }
     }
   }
-  with_output_to_variable violators {report_check_types -max_slew -violators}
-  foreach line [split $violators "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
-      continue
-    }
+  foreach entry [eco_limit_pins max_slew 0] {
+    set pin_name [lindex $entry 0]
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL"} {
       error "eco_extract: slew violator $pin_name not found"
