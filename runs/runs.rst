@@ -73,6 +73,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R21  fireworm_bpm    global route   -0.220      -22.5       -0.039      26        —      —             e59c5e3
    R21  fireworm_bpm    ECO, R21a      +0.046      0.000       +0.039      0         0      —             7dc29fd
    R21  fireworm_bpm    ECO, R21b      +0.104      0.000       +0.032      0         0      752,677       f23144f
+   R22  bpm_channel     sign-off       +0.138      0.000       +0.049      0         0      441,449       72f3f9a
+   R22  fireworm_bpm    ECO, sign-off  +0.078      0.000       +0.029      0         0      752,689       72f3f9a
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -171,3 +173,9 @@ global route, which kept 26 overflow (its WNS is the repair's after the
 rerun with Metal5 at 5 %); the ECO after two rounds (R21a, the flow's
 extraction); and after three (R21b, sign-off's figures, which fail
 ``electrical`` on one port buffer 0.5 fF over its limit).
+
+The R22 rows (``runs/r22_port_load.rst``) are the ECO of ``72f3f9a``,
+which reads limit misses from OpenSTA's worst-pin list, on R21's routed
+top, with sign-off's figures: ``SIGNOFF PASS fireworm_bpm: 30 passed``,
+and the partition's ECO run again to the same database, signed off again
+on its new GDS (``SIGNOFF PASS bpm_channel: 29 passed``).

@@ -9,7 +9,7 @@ loop equalizes the four channels' gain and phase. The channel partition
 `bpm_channel` is hardened once and placed four times in the top
 `fireworm_bpm`, with ten 512x64 SRAMs in all.
 
-![routed top level, R21b](runs/img/fireworm_bpm_r21_route.png)
+![routed top level, R22](runs/img/fireworm_bpm_r22_route.png)
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ figure (R19, `runs/r19_port_hold.rst`).
 
 | target | goal | measured | run, commit |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | R21b, the RTL review's fixes: partition +0.138 ns, +0.049 ns; top +0.104 ns setup, worst `u_gain_loop/range_or[37]`, +0.032 ns hold (sign-off, `runs/r21_rtl_review.rst`); earlier: partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a and R19; R20b, port buffers at the pins: +0.177 ns, +0.046 ns); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a, R21b |
+| setup and hold after routing, both corners | no negative slack | R22, the RTL review's fixes with the ECO of `72f3f9a`: partition +0.138 ns, +0.049 ns; top +0.078 ns setup, worst `u_gain_loop/range_or[37]`, +0.029 ns hold (sign-off, `runs/r22_port_load.rst`; R21b +0.104 ns and +0.032 ns, failing one capacitance limit); earlier: partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a and R19; R20b, port buffers at the pins: +0.177 ns, +0.046 ns); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a, R21b, R22 |
 | DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (sign-off, R18b); the strict antenna deck of `signoff/pending` marks 11 gates over 220, worst 2,008.4, the same before R18b's ECO (R18b; R16a and R17a 4 gates, worst 552.7), **open** | R12, R16, R18b |
 | static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 0.978 % at the workload (sign-off, R18b; R15b 1.033 % VDD and 0.967 % VSS); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
 | partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
@@ -59,27 +59,30 @@ figure (R19, `runs/r19_port_hold.rst`).
 
 ## State
 
-The latest layout is R21 (`runs/r21_rtl_review.rst`), built from the
+The latest layout is R22 (`runs/r22_port_load.rst`): the ECO of
+`72f3f9a`, which reads limit misses from OpenSTA's worst-pin list, run
+on R21's routed top (`runs/r21_rtl_review.rst`). R21 was built from the
 RTL with the design review's rows 23 to 28 fixed (gain gates opened from
 the boundary of a starting mode, bus `ACC` reads held off while the gain
 loop takes its sums, request fields loaded at the raising edge, an
 unsigned deswitch index, and a reset of the `adc_clk` side carried to the
-APB side by synchronized ready and resync levels). Both levels were
-built in one build folder; it is not a clean `make signoff`, since the
-top's global route and ECO were run again after two flow changes (Metal5
-at 5 % in hand at the top, a third ECO round with a port-load margin).
+APB side by synchronized ready and resync levels). Both levels were built
+in one build folder; it is not a clean `make signoff`, since the top's
+global route and ECO were run again after flow changes (Metal5 at 5 % in
+hand at the top, a third ECO round, the worst-pin list).
 
-The partition gives `SIGNOFF PASS bpm_channel: 28 passed` (recorded run)
-with the figures of R19. The top gives `SIGNOFF FAIL fireworm_bpm: 29
-passed; failed: electrical`, on one port buffer (`output4854`, 600.5 fF
-against 600 fF), which stands in `signoff/pending`; setup +0.104 ns,
-hold +0.032 ns, port skew 0.460 ns, IR drop 1.000 %, 56.56 mW. The
-project's checks on it pass but for flat timing (skew across the
-hierarchy 2.010 ns; flat setup +0.104 ns and hold +0.039 ns pass) and
-the orbit-only power (85.1 %). The latest clean `make signoff` is that of
-`4d69fb3` (R19, `runs/r19_port_hold.rst`), on the RTL before these
-fixes. No earlier ECO script or patch lies outside the flow: the ECO is
-a stage of `make`.
+The partition gives `SIGNOFF PASS bpm_channel: 29 passed`, with the
+record check passing against R21's figures (its ECO, run again, gave the
+same database). The top gives `SIGNOFF PASS fireworm_bpm: 30 passed`
+(recorded run): setup +0.078 ns, hold +0.029 ns, port skew 0.460 ns,
+IR drop 1.000 %, 56.56 mW. The project's checks on it pass but for flat
+timing (skew across the hierarchy 2.011 ns; flat setup +0.078 ns and
+hold +0.036 ns pass) and the orbit-only power (85.1 %). The latest
+complete clean `make signoff` is that of `4d69fb3` (R19,
+`runs/r19_port_hold.rst`), on the RTL before these fixes; one of
+`72f3f9a` reproduced the partition's database and its sign-off, and was
+stopped during the top's routing. No earlier ECO script or patch lies
+outside the flow: the ECO is a stage of `make`.
 
 The flow option `PORT_BUFFERS_AT_PINS` (R20b, branch `release-r20`)
 stays off on the main line; its top was never finished.
@@ -89,8 +92,8 @@ it and R21, each with its record, are in `runs/runs.rst`.
 
 **The design is not signed off as a whole.** The rows of
 `signoff/pending` hold back the design: hierarchy_skew, flat_timing,
-orbit_power_ratio, sram_enable_bench, corr_busy_partition_port,
-strict_antenna_top and the top's electrical capacitance item.
+orbit_power_ratio, sram_enable_bench, corr_busy_partition_port and
+strict_antenna_top.
 
 The RTL was frozen at `328b9be`. It has changed since, each time for a
 report line named in the commit (specification, section 11). The bench
