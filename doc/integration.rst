@@ -291,12 +291,12 @@ The use of the reset and test pins in each mode is given below.
 
 Each reset is asserted asynchronously and released after three edges of
 its own clock, so the clock must run for the release. If ``adc_rst_n``
-rises while ``adc_clk`` is stopped, the next APB transfer is never
-answered (*fireworm-bpm interface*, section 2.9). Either reset may be
-applied alone, with the effects of *fireworm-bpm specification*,
-section 4.2. The sample domain leaves reset in idle mode. Software sets
-``MODE`` and the settings over APB, and the first turn start after the
-release is a dwell boundary.
+rises while ``adc_clk`` is stopped, the APB side ends every transfer
+with PSLVERR until the clock runs (*fireworm-bpm interface*, section
+2.9). Either reset may be applied alone, with the effects of
+*fireworm-bpm specification*, section 4.2. The sample domain leaves
+reset in idle mode. Software sets ``MODE`` and the settings over APB,
+and the first turn start after the release is a dwell boundary.
 
 With ``test_mode`` high the raw reset pins drive every reset, because the
 synchronizers pass them on. They must stay high during shift, or the

@@ -125,9 +125,11 @@ word.
 The APB port is an APB3 slave on ``apb_pclk``. Every transfer has at
 least one wait state, because every register lives in the ``adc_clk``
 domain and is reached through a request and acknowledge handshake. A
-transfer takes about 6 to 12 APB cycles, and a capture or history read
-about 4 APB cycles more. Only 32-bit accesses exist. ``apb_pslverr`` is
-raised, together with ``apb_pready``, in these cases:
+transfer takes about 6 to 12 APB cycles, a capture or history read
+about 4 APB cycles more, and an ``ACC_I_LO`` read that meets the gain
+loop's window-sum reads up to 80 ``adc_clk`` cycles more (section 2.8).
+Only 32-bit accesses exist. ``apb_pslverr`` is raised, together with
+``apb_pready``, in these cases:
 
 - the address is not listed in section 2.6;
 - a write to a read-only register or to a readout window;
@@ -485,7 +487,8 @@ placed next to the port. Names are those of the RTL.
    ``word_pos``           out    2      switch position of the word's turn
    ``word_blank``         out    1      the word's turn was blanked
    ``elec_valid``         in     1      deswitched electrode word valid, one pulse per
-                                        ``word_valid``, within 60 cycles after it
+                                        ``word_valid``, the same number of cycles (1 to
+                                        60) after each
    ``elec_i``             in     24     electrode I, signed
    ``elec_q``             in     24     electrode Q, signed
    ``res_valid``          out    1      filtered electrode word valid; a filtered word

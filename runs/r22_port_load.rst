@@ -158,3 +158,21 @@ verdict), five gates stand over the 220 that may stand: 1,108.0 at
 431.5) um, all in the strip's top rows. Five more read 200.9 to
 207.0. R18b's GDS had 15 gates marked, 11 of them over 220. The row
 ``strict_antenna_top`` stays.
+
+6. Grid margin and the partition's gate check on R22
+=====================================================
+
+Both run after the record above, on the same build folder, and read
+only R22's results:
+
+- ``scripts/power/grid_margin.py`` on the two sign-off reports and the
+  mode power figures: the top's drop scaled by 1.300 (56.56 mW at
+  sign-off, 58.84 mW full load) and the partition's by 1.309 (10.27 and
+  10.75 mW), each then by 1.25, and summed: 1.345 % on VDD and 1.382 %
+  on VSS against 2 %, a margin of 0.618 %. The scaling is linear in a
+  typical-corner power, so these are estimates.
+- ``scripts/dft/gate_check.sh bpm_channel`` on the partition's
+  ``eco/6_final.odb``: 3,112 flops, 3,095 behind a clock gate (99.5 %),
+  59 clock gates with the test enable on ``test_mode``, no fault. With
+  the top's 5,872 of 6,177 (95.1 %) this gives 98.0 % of 18,625 flops,
+  the figure of the mode power run.

@@ -14,48 +14,33 @@ loop equalizes the four channels' gain and phase. The channel partition
 ## Targets and results
 
 The table below holds each target of the specification against the
-figure measured on this repository's design. Figures from synthesized or
-placed netlists at the typical corner, or with ideal clocks, are
-estimates, and say so. Runs are recorded in `runs/`, bench runs are named
-by their plusargs. The partition's figures come from R12 (commit
-`5233896`, `runs/r12_rebuild.rst`), rebuilt by `make` from the committed
-scripts, and the top's from R13a (commit `fe00a0a`,
-`runs/r13_gate_split.rst`), built by `make` from synthesis against R12's
-partition views. Release 1.0's `make signoff` on a clean checkout
-rebuilt both and gave the same figures (`runs/rel_1_0.rst`). Rows marked
-R15b give the top of commit `973a19e`: R14c's routed top (`runs/r14_trials.rst`)
-through the ECO of that commit, signed off against R12's partition
-(`runs/r15_eco_chains.rst`). Rows marked R16 give `make signoff` of
-commit `f96e4d2`, whose partition views are written from each corner's
-own parasitics, in a clone whose stages before the top's ECO came from a
-clean `make signoff` of `92129d7` (`runs/r16_views.rst`). Rows marked
-R18b give the top of commit `b378e16`: R17b's routed top (the clean run
-of `ef6b4e2` through placement, its tree with the cascaded-gate balance)
-through the ECO of `5b559ef`, signed off with `SIGNOFF PASS fireworm_bpm`
-against R17a's partition (`runs/r18_slow_stages.rst`); a clean `make
-signoff` of `4d69fb3` rebuilt both levels and repeated them figure for
-figure (R19, `runs/r19_port_hold.rst`).
+figure measured on the layout that the State section names, R22
+(`runs/r22_port_load.rst`): both levels signed off by `signoff run`,
+with the project's own checks run on the same databases. Figures from
+simulated activity at the typical corner are estimates, and say so.
+Bench runs are named by their plusargs. Earlier runs' figures are in
+their records in `runs/`.
 
-| target | goal | measured | run, commit |
+| target | goal | measured on R22 | source |
 |---|---|---|---|
-| setup and hold after routing, both corners | no negative slack | R22, the RTL review's fixes with the ECO of `72f3f9a`: partition +0.138 ns, +0.049 ns; top +0.078 ns setup, worst `u_gain_loop/range_or[37]`, +0.029 ns hold (sign-off, `runs/r22_port_load.rst`; R21b +0.104 ns and +0.032 ns, failing one capacitance limit); earlier: partition +0.138 ns setup, +0.049 ns hold (sign-off, R12, reproduced by R17a and R19; R20b, port buffers at the pins: +0.177 ns, +0.046 ns); top +0.036 ns setup, worst `u_gain_loop/den[47]`, +0.033 ns hold at fast (sign-off, R18b and the clean run R19; R17a -0.136 ns); R20a, the ECO of `bdec856` on a copy of R19's top: +0.076 ns, +0.032 ns, port skew 0.359 ns against 0.5 (R19 0.49981 ns) | R12, R17a, R18b, R20a, R21b, R22 |
-| DRC, LVS, antennas | clean | partition clean (R12); top drc, lvs and antennas pass (sign-off, R18b); the strict antenna deck of `signoff/pending` marks 11 gates over 220, worst 2,008.4, the same before R18b's ECO (R18b; R16a and R17a 4 gates, worst 552.7), **open** | R12, R16, R18b |
-| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | partition 0.067 % (R12), top 0.978 % at the workload (sign-off, R18b; R15b 1.033 % VDD and 0.967 % VSS); each scaled from sign-off's power to 1.25 x the full-load mode power and summed, 1.460 % VDD and 1.367 % VSS (`scripts/power/grid_margin.py`) | R12, R15b |
-| partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew (sign-off; R08 2.50 to 2.98 ns) | R12 |
-| cycles per position | at most 98 | 98 | `+test=workload` |
-| marker to switch control | at most 4 cycles | 3 | every bench run |
-| last sample to position word | at most 294 cycles | 183 | sign-off bench runs |
-| idle power | at most 15 % of full load (cells) | 14.4 % (estimate, routed netlists with extracted parasitics, typical, the flow's libraries: idle 8.41 of 59.21 mW, R18b; R15b 14.3 %, R13a 15.9 %, R08 25.5 %), with the delay chains ahead of the top's root gates rebuilt from delay cells | R18b, `runs/r18_slow_stages.rst` |
-| orbit-only power | at most 75 % of full load | 85.8 % (estimate, as above, R18b: 50.80 of 59.21 mW; R16 86.1 %, R15b 85.5 % with the kit's libraries), **open** | R18b, `runs/r18_slow_stages.rst` |
-| flops behind clock gates | at least 92 % | 97.8 % of 18,621 (both levels; partition 99.5 %, top 94.4 %); every root gate's enable from a register | R12, R13a |
-| utilization per level | 52 % within 4 points | partition 53.2 % (R12), top 48.6 % with a strip 7 rows lower and 25 % of Metal3 held back at global route (`flow_check` passes, R18b; R15b 48.7 %, R13a 46.5 %) | R12, R18b |
-| die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,173.50 um (7,994,655 um2, 1.69:1) | R15b |
-| channels between partitions | at most 40 um | 39.84 um each | R13a |
-| partition size | about 18,000 cells | 20,796 logic cells at sign-off (FIR_TAPS 8) | R10 |
-| skew across the hierarchy | at most 0.8 ns | 2.117 ns between registers, **open** (R20a 2.152 ns); flat setup +0.036 ns, hold -0.013 ns at `adc_pin[3][*]` from the ADC inputs, and on R20a, the ECO of `bdec856` on a copy of that run, setup +0.076 ns and hold +0.049 ns (`runs/r20_port_clock.rst`), each corner on its own parasitics, read with the flow's libraries, the antenna diodes' pins kept in the RC networks and the partition port nets' coupling kept (clean `make signoff` of `4d69fb3`, R19; until R17a the check read the kit's later library revision and broken networks: R17a 2.089 ns, -0.339 and -0.056 ns) | R19, R20a, `scripts/flat_timing.sh` |
-| scan chains | 4 per partition, one domain a chain at the top | partition 4 chains of 778 flops (R12); top 21 chains shift and unload after reset on the routed netlist, the 10 flops of the specification's unscanned table outside them (R18b; first R13a) | R12, R18b, `scripts/dft/scan_shift.sh` |
-| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 sign-off runs pass at both levels; partition 99.70 % lines, 98.62 % branches, mutants 30 of 30 and 18 of 20 (R12); top 99.895 % and 99.58 %, 28 of 30 and 16 of 20 (R13a); the 8 survivors change no top output in 15 runs each, one of them a partition port (`signoff/pending`) | R12, R13a |
-| gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level | R12, R13a |
+| setup and hold after routing, both corners | no negative slack | partition +0.138 ns setup, +0.049 ns hold; top +0.078 ns setup (worst `u_gain_loop/pick_i[1]` to `range_or[37]`, `runs/r22_worst_path.txt`), +0.029 ns hold | sign-off |
+| DRC, LVS, antennas | clean | drc, lvs and antennas pass at both levels; the strict antenna deck of `signoff/pending` marks 10 gates of the top, 5 over 220, worst 1,108.0 (by a script reading its report's cumulative values), **open** | sign-off; strict deck on the top's GDS |
+| static IR drop at 1.25 x full load | 2 % per rail (top 1.4, partition 0.2) | top 1.000 % VSS, 0.967 % VDD and partition 0.062 % VSS, 0.067 % VDD at the workload; each scaled to 1.25 x the full-load mode power and summed: 1.345 % VDD, 1.382 % VSS (estimate, scaled from a typical-corner power) | sign-off; `scripts/power/grid_margin.py` |
+| partition clock latency, pin to register | about 2 to 2.5 ns at slow | 2.24 ns mean, 0.71 ns skew | partition sign-off |
+| cycles per position | at most 98 | 98 | sign-off bench, `+test=workload` |
+| marker to switch control | at most 4 cycles | 3 | sign-off bench, every run |
+| last sample to position word | at most 294 cycles | 183 | sign-off bench |
+| idle power | at most 15 % of full load (cells) | 14.9 % (estimate: routed netlists with extracted parasitics, typical corner, the flow's libraries; idle 8.65 of 58.84 mW) | `scripts/power/mode_power.sh` |
+| orbit-only power | at most 75 % of full load | 85.1 % (estimate, as above: 50.05 of 58.84 mW), **open** | `scripts/power/mode_power.sh` |
+| flops behind clock gates | at least 92 % | 98.0 % of 18,625 (partition 99.5 % of 3,112, top 95.1 % of 6,177); the gate check finds no fault at either level | `scripts/dft/gate_check.sh`, `scripts/power/mode_power.sh` |
+| utilization per level | 52 % within 4 points | partition 53.2 %, top 49.1 % | sign-off; `flow_check` |
+| die | at most 8,115,000 um2, about 1.7:1, long side south | 3,678.24 x 2,173.50 um (7,994,655 um2, 1.69:1) | sign-off; `flow_check` |
+| channels between partitions | at most 40 um | 39.84 um each | `flow_check` |
+| partition size | about 18,000 cells | 20,796 logic cells (`FIR_TAPS` 8) | partition sign-off |
+| skew across the hierarchy | at most 0.8 ns | 2.011 ns between registers, **open**; flat setup +0.078 ns and hold +0.036 ns pass | `scripts/flat_timing.sh` |
+| scan chains | 4 per partition, one domain a chain at the top | 21 chains (the partitions' 4 of 778 flops each, the top's 5) shift and unload after reset on the routed top with its partitions; the 10 flops of the specification's unscanned table lie outside them | `scripts/dft/scan_shift.sh` |
+| bench, coverage, mutants | all runs pass; 90 % lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs pass at both levels; partition 99.704 % lines, 98.624 % branches, mutants 30 of 30 and 18 of 20; top 99.895 % and 99.584 %, 28 of 30 and 16 of 20. The 8 survivors are those that R12's and R13a's sign-offs left; on that RTL none changed a top output in 15 runs each (`runs/r13_gate_split.rst`, section 4), a probe not repeated on the current RTL; one breaks a partition port (`signoff/pending`) | sign-off |
+| gate-level runs | all runs pass from random and one-filled flops | 24 of 24 at each level (12 runs on the synthesized and on the final netlist, each from three seeds and from ones) | sign-off |
 
 ## State
 
