@@ -119,9 +119,9 @@ cts_files       = $(cts_views_$(1)) $(foreach name,cts_prepare cts_finish clock_
 cts_settings    = CTS_|LEAF_GATE_SPAN|SKIP_CTS_REPAIR_TIMING|[A-Z_]*CTS_TCL|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT|SRAM_CLOCK_LEAD|CONSTRAINTS_SDC
 cts_result      = 4_1_cts.odb
 
-grt_hooks_bpm_channel  = route_prepare corner_rc
+grt_hooks_bpm_channel  = route_prepare corner_rc antenna_cells
 grt_hooks_fireworm_bpm = partition_route partition_obstructions antenna_cells clock_rules corner_rc routing_layers_top
-grt_files       = $(foreach name,routing_layers $(grt_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
+grt_files       = $(foreach name,routing_layers antenna_diodes $(grt_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 grt_settings    = METAL3_ADJUSTMENT|METAL5_ADJUSTMENT|FASTROUTE_TCL|GLOBAL_ROUTE|[A-Z_]*_GLOBAL_ROUTE_TCL|SKIP_INCREMENTAL_REPAIR|MAX_REPAIR_ANTENNAS_ITER_GRT|SLEW_MARGIN|CAP_MARGIN|ANTENNA_CELL
 grt_result      = 5_1_grt.odb
 
@@ -135,7 +135,7 @@ final_result    = 6_1_fill.odb
 
 # The ECO writes a flow variant of its own, so its result lies beside base.
 eco_hooks_fireworm_bpm = routing_layers_top
-eco_files       = $(foreach name,eco eco_extract eco_limits clock_split routing_layers corner_rc rail_repair $(eco_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
+eco_files       = $(foreach name,eco eco_extract eco_limits antenna_diodes clock_split routing_layers corner_rc rail_repair $(eco_hooks_$(1)),$(SCRIPTS)/$(name).tcl)
 eco_settings    = ECO_|FILL_CELLS|SLEW_MARGIN|CAP_MARGIN|METAL3_ADJUSTMENT|METAL5_ADJUSTMENT|MAX_REPAIR_ANTENNAS_ITER_DRT
 eco_result      = ../eco/6_1_fill.odb
 

@@ -45,6 +45,7 @@ flow_steps() {
 step tables tables_current
 step xprop scripts/dft/xprop.sh
 step eco_pick scripts/eco_pick_test.sh
+step strict_antenna scripts/antenna/strict_antenna_test.sh
 
 flow_steps &
 flow_job=$!

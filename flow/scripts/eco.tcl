@@ -674,6 +674,15 @@ foreach net [$block getNets] {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# ---------------------------------------------------------------- antenna diodes
+# The repairs after global routing and the edits above put new buffers and
+# delay cells on nets that cross a hardened edge, with no diode beside
+# them. Each such gate, and each macro input pin, without a diode within
+# reach gets one now (antenna_diodes.tcl); legalization places it and its
+# net is rerouted below.
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+set diodes [antenna_diodes_add "$::env(ECO_REPORT)_antenna"]
+
 # ---------------------------------------------------------------- legalization
 # Every cell that kept its master is locked, so that only new and resized
 # cells move and the wires at untouched pins stay valid.
@@ -694,6 +703,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+antenna_diode_spread
 
 # ---------------------------------------------------------------- routing of the changed nets
 set rerouted {}
@@ -807,6 +817,7 @@ foreach {label value} [list \
     "path cells tried for sizing"    $path_tries \
     "path cells sized up"            $path_sized \
     "nets rerouted"                  [llength $rerouted] \
+    "antenna diodes at edge nets"    $diodes \
     "antenna repair rounds"          $antenna_rounds \
     "routing violations"             $markers \
     "antenna violations"             $antennas \

@@ -7,3 +7,6 @@
 # here to take a later change without a new floorplan.
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] corner_rc.tcl]
+
+# Antenna diodes on the nets across the partition's edge and its SRAMs'
+source [file join [file dirname [info script]] antenna_cells.tcl]
