@@ -21,7 +21,7 @@ step() {
         printf 'signoff: %-22s FAIL  %6d s\n' "$name" $((SECONDS - start))
         tail -20 "$logs/$name.log" | sed 's/^/    /'
     fi
-    grep -h -E '^(SIGNOFF|FIGURE|scan:|xprop:)' "$logs/$name.log" | sed 's/^/    /' || true
+    grep -h -E '^(SIGNOFF|FIGURE|scan:|xprop:|strict_antenna:)' "$logs/$name.log" | sed 's/^/    /' || true
 }
 
 # ---------------------------------------------------------------- layouts and sign-off
@@ -61,6 +61,12 @@ top_checks >"$logs/top_checks.out" 2>&1 &
 checks_pid=$!
 
 step signoff_top taskset -c 0-6 signoff run signoff/fireworm_bpm.toml -j 7
+
+# The kit's antenna deck made strict, on the top's GDS with the
+# partitions' and SRAMs' layouts in it (22 minutes on 7 threads for R23a's
+# routed top)
+step strict_antenna env THREADS=7 taskset -c 0-6 scripts/antenna/strict_antenna.sh \
+    "$top_dir/6_final.gds" fireworm_bpm build/antenna/fireworm_bpm
 wait "$checks_pid"
 cat "$logs/top_checks.out"
 

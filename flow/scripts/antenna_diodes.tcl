@@ -11,12 +11,18 @@
 # chip), so its own ports are such edges too.
 #
 # A diode is wanted
-#   - beside each input pin of a partition or an SRAM, just outside the
-#     macro on the side of the pin, and
+#   - beside each input pin of an SRAM and each signal pin of a partition,
+#     just outside the macro on the side of the pin, and
 #   - beside each standard-cell input on a net that reaches a port of this
 #     level or a pin of a partition or an SRAM,
 # so that the router joins gate and diode on the lowest metal, whatever
-# route the rest of the net takes. A net driven by a tie cell is left out:
+# route the rest of the net takes. The diode at a partition's output pin
+# covers the wire behind the pin: the partition's port buffer may stand a
+# millimetre inside, its Metal2 run to the pin joined to the buffer's
+# diffusion only through Metal3, and a top gate that the router joins to
+# the pin on Metal2 sees that run whole. Without it, the strict deck marked
+# four top gates on such nets at 244 to 533 on Metal2 (run R23a, its
+# routed top before the ECO), each with its own diode beside it. A net driven by a tie cell is left out:
 # each tied pin has a tie cell of its own (repair_tie_fanout), which the
 # placer draws to the pin, and its diffusion serves.
 #
@@ -100,13 +106,14 @@ proc antenna_diode_sites {} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
+    set partition [expr {![string match RM_IHPSG13_* [[$inst getMaster] getName]]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![antenna_net_wanted $net]} {
         continue
       }
       dict set edge_nets [$net getName] $net
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] || ($partition && [$iterm isOutputSignal])} {
         lassign [antenna_beside_pin $inst $iterm $master] x y
         lappend sites [list $net $x $y [$iterm getName]]
       }

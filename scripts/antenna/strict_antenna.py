@@ -86,6 +86,7 @@ def main():
     parser.add_argument('report')
     parser.add_argument('--limit', type=float, default=220.0)
     parser.add_argument('--report', dest='summary', help='summary file to write')
+    parser.add_argument('--points', help='file for the marked gates, "x y ratio/layer" in um a line')
     args = parser.parse_args()
     try:
         gates, others = read(args.report)
@@ -103,6 +104,11 @@ def main():
         for polygon in polygons[:10]:
             x, y = where(polygon)
             lines.append(f'  {category} at ({x:.2f}, {y:.2f}) um')
+    if args.points:
+        with open(args.points, 'w') as handle:
+            for polygon, (ratio, layer) in sorted(gates.items(), key=lambda g: -g[1][0]):
+                x, y = where(polygon)
+                handle.write(f'{x:.3f} {y:.3f} {ratio:.1f}/{layer}\n')
     failed = bool(over or others)
     lines.append(f'strict_antenna: {"FAIL" if failed else "pass"}')
     text = '\n'.join(lines)

@@ -13,6 +13,9 @@
 # cumulative ratio that the report gives, against LIMIT (220: a ratio up
 # to 220, against the technology's 200, may stand).
 #
+# The marked gates' centres go to OUTDIR/points.txt, which
+# strict_locate.tcl maps to cells and nets.
+#
 # THREADS sets KLayout's thread count (default 4). On the top's GDS the
 # deck takes over half an hour.
 set -euo pipefail
@@ -48,4 +51,4 @@ klayout -b -r "$out/strict.drc" -rd input="$(realpath "$gds")" -rd topcell="$top
     -rd report="$(realpath "$out")/antenna.lyrdb" -rd threads="${THREADS:-4}" \
     > "$out/klayout.log" 2>&1 || fail "klayout stopped with status $? (log $out/klayout.log)"
 echo "strict_antenna: deck ran on $gds in $((SECONDS - start)) s"
-python3 "$here/strict_antenna.py" "$out/antenna.lyrdb" --limit "$limit" --report "$out/summary.txt"
+python3 "$here/strict_antenna.py" "$out/antenna.lyrdb" --limit "$limit" --report "$out/summary.txt" --points "$out/points.txt"

@@ -107,11 +107,12 @@ Verilog, OpenROAD, OpenSTA and KLayout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, partition flow through global placement with its checks, `signoff --early` at both levels |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, partition flow through global placement with its checks, `signoff --early` at both levels, the strict antenna check on its test layouts |
 | `make bench` | the twelve sign-off bench runs in Verilator, with the SRAM-enable assertions |
 | `make place-channel`, `make place-top` | flow through detailed placement at each level |
 | `make power` | mode powers and clock-gating share from gate-level activity |
 | `make dft` | scan shift through every chain, the clock-gate checks and the four-state checks (the top with unknown and with known ADC samples, the deswitch alone) |
 | `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks (4 h 45 min for release 1.0) |
 | `make -C flow LEVEL-eco` | ECO on a routed level, part of `make signoff`: two rounds of repair (the second without setup buffers, the ECO's own rebuffer chains taken out), only the changed nets rerouted, floating rail pieces tied |
+| `scripts/antenna/strict_antenna.sh GDS TOP OUT` | the kit's antenna deck made strict (a driver or diode counts for a layer only when that layer or a lower one joins it), run at run time from a copy outside the repository, its report read against the 220 that may stand; part of `make signoff` on the top's GDS; `strict_antenna_test.sh` (in `make ci`) shows it failing on generated bad layouts |
 | `make views` | hand-off views of both levels, a manifest and a read-back of each into `build/views/` (run on R13a and R12, every view read back) |
