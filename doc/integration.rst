@@ -95,6 +95,11 @@ below.
    ``adc_ch3_data``    16    2,750.40      2,863.68
    ==================  ====  ============  ============
 
+The LEF carries no antenna areas. Inside the block, each standard-cell
+input on a net that reaches a pin has an ``sg13g2_antennanp`` diode
+beside it, put in before global routing and again by each ECO round
+for gates added later (``flow/backend.rst``, section 4).
+
 Each ADC group lies below the end of the partition that takes it. The
 ``smp_data`` pins of ``u_chan0`` and ``u_chan1`` face each other across
 their channel, and so do those of ``u_chan2`` and ``u_chan3``.

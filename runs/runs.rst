@@ -75,6 +75,8 @@ with ideal clocks and placement parasitics until the clock tree exists.
    R21  fireworm_bpm    ECO, R21b      +0.104      0.000       +0.032      0         0      752,677       f23144f
    R22  bpm_channel     sign-off       +0.138      0.000       +0.049      0         0      441,449       72f3f9a
    R22  fireworm_bpm    ECO, sign-off  +0.078      0.000       +0.029      0         0      752,689       72f3f9a
+   R23  bpm_channel     make signoff   +0.163      0.000       +0.051      0         0      444,172       380f596
+   R23  fireworm_bpm    ECO, R23b      -0.248      -0.476      -0.004      0         0      765,898       00bff1c
    ===  ==============  =============  ==========  ==========  ==========  ========  =====  ============  ========
 
 Area is the standard-cell area without the SRAMs and, at the top, without
@@ -179,3 +181,11 @@ which reads limit misses from OpenSTA's worst-pin list, on R21's routed
 top, with sign-off's figures: ``SIGNOFF PASS fireworm_bpm: 30 passed``,
 and the partition's ECO run again to the same database, signed off again
 on its new GDS (``SIGNOFF PASS bpm_channel: 29 passed``).
+
+The R23 rows (``runs/r23_antenna_diodes.rst``) are antenna diodes on
+every net across a hardened edge: the partition of R23a, a clean
+``make signoff`` of ``380f596`` (``SIGNOFF PASS bpm_channel: 29
+passed``), and the top of R23b, ``00bff1c`` from global routing on
+R23a's partition, with sign-off's figures (``SIGNOFF FAIL fireworm_bpm``
+on setup, hold, port skew, slew and capacitance). The strict antenna
+deck marks no gate over 220 on either level's GDS.
